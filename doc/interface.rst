@@ -116,6 +116,13 @@ waits for a stream. ``reg_irq`` is high while any bit of ``EVENTS`` and the
 same bit of ``IRQ_ENABLE`` are both set. An ``EVENTS`` bit written with 1
 clears; if the event recurs in the cycle of the write, it stays set.
 
+``SUBFRAME`` counts the subframes of the search whose last RE was accepted
+without a framing error. ``FRAME.N`` is 0 until ``re_eof`` of subframe 0.
+An entry released at the end of a subframe still reads ``VALID`` until the
+update of the next subframe, and ``STATUS.SLOT0_OPEN`` and ``SLOT1_OPEN``
+show the slots of the last update. ``m`` in ``ENTRY`` is the number of sums
+after the last update.
+
 ``DETECT`` records are written at the update of the passing subframe, except
 for ``BEST_BIN``, which follows at the end of that coherent pass for the
 streamed entry and is 0 otherwise. A later pass of the same entry overwrites
