@@ -224,21 +224,32 @@ The configuration registers (``LEVELS``, ``START_PERIOD``, ``BIN_STEP``,
 any of them, or a ``START``, while a search is active is ignored and sets
 ``EVENTS.WRITE_IGNORED``.
 
+``IRQ_ENABLE`` and the write-1-clear of ``EVENTS`` are taken at any time.
+Writes to read-only and unmapped addresses are ignored without an event. A
+``CTRL`` write with both ``START`` and ``STOP`` is judged against the state
+before it: while a search is active, ``STOP`` ends it and ``START`` is
+ignored with ``WRITE_IGNORED``, and while idle, ``STOP`` has no effect and
+``START`` starts a search.
+
 ``LEVELS`` holds four 4-bit fields l_0 .. l_3. A field of 0 disables that
 level, and 1 to 8 select level 2^l. ``START`` is refused, with
 ``EVENTS.CONFIG_ERROR``, when no level is enabled, when the enabled fields are
-not strictly increasing from l_0 to l_3, when a field is above 8, or when
-``START_PERIOD`` is 0. L_max is the largest enabled level.
+not strictly increasing from l_0 to l_3 (disabled fields are skipped), when
+a field is above 8, or when ``START_PERIOD`` is 0. A refused ``START``
+changes nothing else. L_max is the largest enabled level, and a level's
+index (its field position) selects its threshold and is reported in
+``DETECT``.
 
-``START`` clears the screen entries, slots, ``DETECT`` records, the subframe
-count and the estimate, and sets ``STATUS.BUSY``. The first accepted RE of
+``START`` clears the screen entries, slots, ``DETECT`` records, ``FRAME``,
+the subframe count and the estimate, and sets ``STATUS.BUSY``. The first accepted RE of
 the search must carry ``re_sof``.
 
 4.2 Start candidates, entries and slots
 ---------------------------------------
 
 A start candidate opens at every subframe n with n modulo ``START_PERIOD`` =
-0. It takes the lowest free screen entry, and if none is free it is skipped
+0, counted without bound (the 16-bit subframe registers show n modulo
+2^16). It takes the lowest free screen entry, and if none is free it is skipped
 and ``EVENTS.START_SKIPPED`` is set. An entry that opens also takes the lowest
 free slot of two. If no slot is free the candidate is *screen-only*: it is
 screened and reported, but nothing is combined for it, and
@@ -346,9 +357,14 @@ is held in ``FRAME.CAUSE`` until the next ``START``.
 -----------------------
 
 ``STOP`` ends an active search at once. A coherent pass in progress is
-abandoned, a subframe in its input pass is discarded as after a framing
-error, and a stream in progress is completed. ``STATUS.BUSY`` falls, and
-``EVENTS.SEARCH_END`` is set, when the discard and the stream have ended. No
+abandoned, a subframe of which at least one RE has been accepted is
+discarded up to its ``re_eof`` as after a framing error (it is not counted in
+``SUBFRAME``), and a stream in progress is completed. A search waiting for
+the first RE of a subframe ends at once. ``STATUS.BUSY`` falls, and
+``EVENTS.SEARCH_END`` is set, when the discard and the stream have ended.
+The same holds for a search ended by a framing error. The ``ENTRY``,
+``DETECT``, ``FRAME``, ``SUBFRAME``, ``ESTIMATE`` and slot-open values of the
+ended search stay readable until the next ``START``. No
 RE is accepted while no search is active (``re_ready`` low).
 
 5. Clocks, resets and modes

@@ -1,0 +1,70 @@
+..
+   ==========================================================================
+   design_review.rst : findings of the architecture review
+   ==========================================================================
+
+==================================
+Cullera-RCB Design Review Findings
+==================================
+
+1. Findings
+===========
+
+The architecture was reviewed before design work by working concrete cases
+through it: pin and area counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. A second reading of the plan against the requirements added R10 to
+R13. Each finding below failed as first planned, and the specification was
+changed before the RTL was written. Severity is high where a requirement or
+a sign-off check fails as planned.
+
+.. table:: Review findings
+
+   ====  ==============================================================  ========  ===============================================================  =========================================
+   ID    Failing case                                                    Severity  Fix                                                              Covered by
+   ====  ==============================================================  ========  ===============================================================  =========================================
+   R1    Read data held in clk flops with a 9 ns output budget and a     high      Every reg\_ input and output is a reg_clk register, read data    Sign-off timing of the reg\_ ports in
+         one-period crossing bound needs -0.3 ns; write data arriving              captured in reg_clk on the synchronized acknowledge, reg_irq     func; bench run regport
+         into clk flops misses by 0.9 ns; reg_irq unsynchronized                   synchronized (10.4 ns per port path)
+   R2    A reset of one domain between synchronizer and bus capture      high      Held address, data and read data have no reset and load only     Bench runs reset_core, reset_reg,
+         makes the core perform a cleared access, or reg_ack rise                  on a transfer; each in-flight outcome is specified               reset_both
+         with cleared read data
+   R3    BINS = 5 does not fit the outline: a north row of three banks   high      Fifth bank in the middle of the channel in R0, outline about     Floorplan check on the placed design;
+         needs 2,413 um                                                            2,017 x 1,345 um                                                 trial placement run record
+   R4    Leaf gates clocked every cycle, about 500 ungated flops and     high      Two-level gating, per-slot bank halves and phases, a power       Power script on the three runs at trial
+         shared bank registers give idle 36% and one start 78%                     budget, estimate on the first placed design                      placement and every full pass
+   R5    Shared capture registers toggle idle adders and multipliers     high      Read and write data split and gated by slot, own stream          Power script operand-toggle check on all
+         (closed slot's read half, stream reads, one port-B capture)               capture, two port-B captures, energy only when streaming          three runs
+   R6    Macro input hold is 1.05 ns on A_DIN and A_BM at slow; a        medium    Macros clocked at least 0.8 ns (slow) and 0.35 ns (fast) early,  Sign-off hold at slow and fast; measured
+         0.5 ns clock advance leaves 0.15 to 0.25 ns of hold missed                room for hold buffers at the pin edges                           clock advance in the full-pass record
+   R7    A subframe of another length reads stale bank words and         medium    N latched at subframe 0; any other length or a missing or       Bench run framing
+         differences REs two subframes apart                                       extra flag is a framing error with a stated outcome
+   R8    Phase and frequency saturate at +/-500 Hz instead of wrapping   medium    Estimate, bin frequencies and phases wrap modulo 2^16            Bench run wrap
+   R9    A hard blockage over the south pin window pushes the register   low       Pin windows are exempt from the gap blockages                    Floorplan check on the placed design
+         port and clock entry 200 um from their pins
+   R10   Winner chosen by raw magnitude: an old entry holding noise      high      Winner chosen by mag(S) x W(m), W(m) = 1024/sqrt(m)              Bench run contention; model cases
+         (about 21P per subframe, 417P after 192 subframes) outvotes a
+         newer entry holding signal (302P), and the estimate is 225 Hz
+         off
+   R11   The hypothesis chosen for streaming may be screen-only, so a    high      Stream chosen only among passing entries that hold a slot;       Bench run contention
+         passing slotted hypothesis is never streamed                              others reported in DETECT
+   R12   A core reset while reg_req is still held after reg_ack makes    high      Crossing request withdrawn when the acknowledge is captured;     Bench run reset_core
+         the core perform an acknowledged write again                              minimum reset of 200 ns lets the withdrawal reach the core
+   R13   One shared RE broadcast register moves the multiplier           high      One RE operand register per slot, clocked only while the slot    Power script operand-toggle check on the
+         operands of a closed slot 432 times a subframe                            is open                                                           one-start run
+   ====  ==============================================================  ========  ===============================================================  =========================================
+
+2. Checked and found sound
+==========================
+
+The macro sizes, pin edges and orientations from the kit's LEF views, the
+outline of about 1,915 x 1,277 um at BINS = 4, the subframe and update cycle
+budgets, the 16-bit phase scaling, the buffer's read-before-write order, the
+stream fitting in the next input pass, the bank read path of about 6.5 ns,
+the port margins, the sum widths and the lockup latch type were worked
+through and held.
+
+One proposal was not taken: choosing BINS on function, timing and power
+rather than on the cell count. The requirements set BINS within 3 to 5 after
+the first synthesis to come nearest the planned size, and the function is the
+same at each value.
