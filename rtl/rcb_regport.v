@@ -5,6 +5,7 @@
 module rcb_regport (
     input  wire        reg_clk,
     input  wire        reg_rst_n,
+    input  wire        ack_rst_n,
     input  wire        scan_en,
     input  wire        reg_req,
     input  wire        reg_write,
@@ -26,11 +27,15 @@ module rcb_regport (
     // Acknowledge and interrupt crossings
     // ------------------------------------------------------------------------
 
+    // The acknowledge synchronizer is cleared by the core reset, brought into
+    // reg_clk, so that an acknowledge in flight when rst_n falls never raises
+    // reg_ack. The request stays raised and the core performs it after its
+    // reset ends.
     wire ack_seen;
 
     rcb_sync u_ack_sync (
         .clk   (reg_clk),
-        .rst_n (reg_rst_n),
+        .rst_n (ack_rst_n),
         .d     (cross_ack),
         .q     (ack_seen)
     );

@@ -39,6 +39,7 @@ module rcb_top #(
 
     wire core_rst_n;
     wire port_rst_n;
+    wire ack_rst_n;
 
     rcb_reset_sync u_core_reset (
         .clk         (clk),
@@ -52,6 +53,13 @@ module rcb_top #(
         .async_rst_n (reg_rst_n),
         .scan_mode   (scan_mode),
         .sync_rst_n  (port_rst_n)
+    );
+
+    rcb_reset_sync u_ack_reset (
+        .clk         (reg_clk),
+        .async_rst_n (rst_n),
+        .scan_mode   (scan_mode),
+        .sync_rst_n  (ack_rst_n)
     );
 
     // the flow stitches the chains and drives these ports
@@ -74,6 +82,7 @@ module rcb_top #(
     rcb_regport u_regport (
         .reg_clk      (reg_clk),
         .reg_rst_n    (port_rst_n),
+        .ack_rst_n    (ack_rst_n),
         .scan_en      (scan_en),
         .reg_req      (reg_req),
         .reg_write    (reg_write),
