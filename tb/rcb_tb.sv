@@ -164,8 +164,8 @@ module rcb_tb;
         end
     end
 
-    // reg_clk runs a few hundred ppm off 20 ns from a seeded phase, so that
-    // the crossings see every alignment of the two clocks over a run
+    // reg_clk runs up to 0.2% off 20 ns from a seeded phase, so that the
+    // crossings see every alignment of the two clocks over a run
     initial begin
         reg_clk = 1'b0;
         wait (clocks_on);
@@ -466,6 +466,10 @@ module rcb_tb;
     // ========================================================================
     // Register-port driver
     // ========================================================================
+
+    // Every input changes on the falling edge of its clock and every output
+    // is sampled on the rising edge. Verilator runs a nonblocking assignment
+    // in an initial-block task as a blocking one, which would race the design.
 
     bit          port_taken;
     int          requests_raised;
@@ -1136,7 +1140,9 @@ module rcb_tb;
             fail($sformatf("%s: ID read %08h", where, result));
         end
         register_check(ADDRESS_THRESH + 8'd1, probe_old, 32'hFFFF_FFFF, {where, ", write offered during the reset"});
-        register_check(ADDRESS_STATUS, 32'h0, 32'h0000_007F, where);
+
+        // SLOT0_OPEN and SLOT1_OPEN of the stopped search stay readable
+        register_check(ADDRESS_STATUS, 32'h0, 32'h0000_0073, where);
     endtask
 
     task automatic test_reset_reg();
