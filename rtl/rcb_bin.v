@@ -1,0 +1,172 @@
+// ============================================================================
+// rcb_bin.v : one Doppler bin, phasor, two lanes and bank
+// ============================================================================
+
+module rcb_bin #(
+    parameter BIN  = 0,
+    parameter BINS = 4
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        phase_start,
+    input  wire [15:0] estimate,
+    input  wire [15:0] bin_step,
+    input  wire [1:0]  slot_open,
+    input  wire [1:0]  slot_first,
+    input  wire [1:0]  energy_slot_en,
+    input  wire        coh_start,
+    input  wire        bcast_valid,
+    input  wire [15:0] bcast_re,
+    input  wire [8:0]  bcast_addr,
+    input  wire        bcast_last,
+    input  wire        stream_select,
+    input  wire        stream_read,
+    input  wire [8:0]  stream_addr,
+    input  wire        stream_half,
+    output wire        coh_done,
+    output wire [39:0] energy0,
+    output wire [39:0] energy1,
+    output wire [31:0] stream_word
+);
+
+    // ------------------------------------------------------------------------
+    // Phasor generator
+    // ------------------------------------------------------------------------
+
+    wire [9:0] cos0;
+    wire [9:0] sin0;
+    wire [9:0] cos1;
+    wire [9:0] sin1;
+
+    rcb_phasor #(
+        .BIN  (BIN),
+        .BINS (BINS)
+    ) u_phasor (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .phase_start (phase_start),
+        .estimate    (estimate),
+        .bin_step    (bin_step),
+        .slot_open   (slot_open),
+        .slot_first  (slot_first),
+        .cos0        (cos0),
+        .sin0        (sin0),
+        .cos1        (cos1),
+        .sin1        (sin1)
+    );
+
+    // ------------------------------------------------------------------------
+    // Bank port
+    // ------------------------------------------------------------------------
+
+    wire [63:0] write_data;
+    wire [63:0] read_data;
+    wire [1:0]  slot_run;
+    wire [1:0]  slot_read;
+    wire [1:0]  slot_energy;
+    wire        mul_load;
+    wire        mul_swap;
+    wire        round_load_i;
+    wire        round_load_q;
+    wire        read_load;
+    wire        add_load;
+    wire        metric_load;
+    wire        metric_swap;
+    wire        square_load;
+    wire        energy_load;
+    wire        energy_clear;
+
+    rcb_bank u_bank (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (scan_en),
+        .coh_start      (coh_start),
+        .slot_open      (slot_open),
+        .slot_first     (slot_first),
+        .energy_slot_en (energy_slot_en),
+        .bcast_valid    (bcast_valid),
+        .bcast_addr     (bcast_addr),
+        .bcast_last     (bcast_last),
+        .stream_select  (stream_select),
+        .stream_read    (stream_read),
+        .stream_addr    (stream_addr),
+        .stream_half    (stream_half),
+        .write_data     (write_data),
+        .read_data      (read_data),
+        .slot_run       (slot_run),
+        .slot_read      (slot_read),
+        .slot_energy    (slot_energy),
+        .mul_load       (mul_load),
+        .mul_swap       (mul_swap),
+        .round_load_i   (round_load_i),
+        .round_load_q   (round_load_q),
+        .read_load      (read_load),
+        .add_load       (add_load),
+        .metric_load    (metric_load),
+        .metric_swap    (metric_swap),
+        .square_load    (square_load),
+        .energy_load    (energy_load),
+        .energy_clear   (energy_clear),
+        .coh_done       (coh_done),
+        .stream_word    (stream_word)
+    );
+
+    // ------------------------------------------------------------------------
+    // Lanes
+    // ------------------------------------------------------------------------
+
+    rcb_lane u_lane0 (
+        .clk          (clk),
+        .scan_en      (scan_en),
+        .slot_run     (slot_run[0]),
+        .slot_read    (slot_read[0]),
+        .slot_energy  (slot_energy[0]),
+        .bcast_valid  (bcast_valid),
+        .bcast_re     (bcast_re),
+        .cos          (cos0),
+        .sin          (sin0),
+        .mul_load     (mul_load),
+        .mul_swap     (mul_swap),
+        .round_load_i (round_load_i),
+        .round_load_q (round_load_q),
+        .read_load    (read_load),
+        .add_load     (add_load),
+        .metric_load  (metric_load),
+        .metric_swap  (metric_swap),
+        .square_load  (square_load),
+        .energy_load  (energy_load),
+        .energy_clear (energy_clear),
+        .read_word    (read_data[31:0]),
+        .write_word   (write_data[31:0]),
+        .energy       (energy0)
+    );
+
+    rcb_lane u_lane1 (
+        .clk          (clk),
+        .scan_en      (scan_en),
+        .slot_run     (slot_run[1]),
+        .slot_read    (slot_read[1]),
+        .slot_energy  (slot_energy[1]),
+        .bcast_valid  (bcast_valid),
+        .bcast_re     (bcast_re),
+        .cos          (cos1),
+        .sin          (sin1),
+        .mul_load     (mul_load),
+        .mul_swap     (mul_swap),
+        .round_load_i (round_load_i),
+        .round_load_q (round_load_q),
+        .read_load    (read_load),
+        .add_load     (add_load),
+        .metric_load  (metric_load),
+        .metric_swap  (metric_swap),
+        .square_load  (square_load),
+        .energy_load  (energy_load),
+        .energy_clear (energy_clear),
+        .read_word    (read_data[63:32]),
+        .write_word   (write_data[63:32]),
+        .energy       (energy1)
+    );
+
+endmodule
