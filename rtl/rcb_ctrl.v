@@ -50,7 +50,9 @@ module rcb_ctrl (
     output reg         stream_start,
     output reg         stream_slot,
     output wire [8:0]  stream_len,
-    input  wire        stream_done
+    input  wire        stream_done,
+    input  wire        stream_read,
+    input  wire [8:0]  stream_addr
 );
 
     localparam [2:0] STATE_IDLE     = 3'd0;
@@ -66,8 +68,10 @@ module rcb_ctrl (
 
     reg       diff_wait;
     reg       update_wait;
-    reg       stream_owed;
-    reg       stream_started;
+    reg       stream_pending;
+    reg       stream_drained;
+    reg       stream_active;
+    reg       stream_fetched;
     reg       coh_read;
     reg [8:0] read_index;
 
@@ -113,7 +117,7 @@ module rcb_ctrl (
             STATE_WAIT: begin
                 if (search_stop) begin
                     state_next = STATE_ENDING;
-                end else if (!stream_owed) begin
+                end else if (!stream_pending & (!stream_active | stream_fetched)) begin
                     state_next = STATE_COHERENT;
                 end
             end
@@ -125,7 +129,7 @@ module rcb_ctrl (
                 end
             end
             STATE_ENDING: begin
-                if (!re_ready & !stream_owed & !diff_wait & !update_wait) begin
+                if (!re_ready & !stream_pending & !stream_active & !diff_wait & !update_wait) begin
                     state_next = STATE_IDLE;
                 end
             end
@@ -152,7 +156,7 @@ module rcb_ctrl (
     end
 
     assign busy       = (state != STATE_IDLE);
-    assign streaming  = stream_owed;
+    assign streaming  = stream_pending | stream_active;
     assign pass_start = (state == STATE_PREPARE) & !search_stop;
 
     always @(*) begin
@@ -161,7 +165,7 @@ module rcb_ctrl (
             STATE_PREPARE:  phase = 3'd1;
             STATE_INPUT:    phase = 3'd1;
             STATE_UPDATE:   phase = 3'd2;
-            STATE_WAIT:     phase = stream_owed ? 3'd5 : 3'd2;
+            STATE_WAIT:     phase = (stream_pending | stream_active) ? 3'd5 : 3'd2;
             STATE_COHERENT: phase = 3'd3;
             default:        phase = 3'd4;
         endcase
@@ -352,17 +356,27 @@ module rcb_ctrl (
     // ------------------------------------------------------------------------
 
     // A stream is owed from the end of the coherent pass that chose it and
-    // starts once the lanes have made their last bank write.
+    // starts once the lanes have made their last bank write. The next pass
+    // may start when the stream has requested its last bank word, because
+    // the first bank access of a pass comes five cycles after coh_start,
+    // later than the capture of that word. A stream held back by cmb_ready
+    // thus delays the pass only until its reads are done.
+    wire stream_read_last = stream_active & stream_read & ({1'b0, stream_addr} + 10'd1 == {1'b0, frame_length});
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stream_owed    <= 1'b0;
-            stream_started <= 1'b0;
+            stream_pending <= 1'b0;
+            stream_drained <= 1'b0;
+            stream_active  <= 1'b0;
+            stream_fetched <= 1'b0;
             stream_start   <= 1'b0;
             stream_slot    <= 1'b0;
         end else begin
-            stream_owed    <= (pass_end & stream_req) | (stream_owed & !stream_done);
-            stream_started <= stream_start | (stream_started & !stream_done);
-            stream_start   <= coh_done & stream_owed & !stream_started & !stream_start;
+            stream_pending <= (pass_end & stream_req) | (stream_pending & !stream_start);
+            stream_drained <= (stream_pending & coh_done) | (stream_drained & !stream_start);
+            stream_active  <= stream_start | (stream_active & !stream_done);
+            stream_fetched <= stream_read_last | (stream_fetched & !stream_start);
+            stream_start   <= stream_pending & (stream_drained | coh_done) & !stream_active & !stream_start;
             if (pass_end) begin
                 stream_slot <= chosen_slot;
             end

@@ -255,6 +255,8 @@ module rcb_top #(
     wire        stream_start;
     wire        stream_slot;
     wire [8:0]  stream_len;
+    wire        stream_bank_read;
+    wire [8:0]  stream_bank_addr;
 
     rcb_ctrl u_ctrl (
         .clk            (clk),
@@ -304,7 +306,9 @@ module rcb_top #(
         .stream_start   (stream_start),
         .stream_slot    (stream_slot),
         .stream_len     (stream_len),
-        .stream_done    (stream_done)
+        .stream_done    (stream_done),
+        .stream_read    (stream_bank_read),
+        .stream_addr    (stream_bank_addr)
     );
 
     // ------------------------------------------------------------------------
@@ -373,8 +377,6 @@ module rcb_top #(
     wire [40*BINS-1:0] bin_energy1;
     wire [32*BINS-1:0] bin_stream_word;
     wire [BINS-1:0]    stream_bank_select;
-    wire               stream_bank_read;
-    wire [8:0]         stream_bank_addr;
     wire               stream_bank_half;
     wire               unused_stream_busy;
 
