@@ -1,0 +1,62 @@
+# ============================================================================
+# Makefile : Cullera-RCB build, test and sign-off targets
+# ============================================================================
+
+SHELL      := /bin/bash
+PYTHON     ?= python3
+BUILD      := build
+SIGNOFF    := signoff run signoff/rcb.toml
+
+.PHONY: all test ci cases model-check lint signoff-quick mutants clean
+
+all: test
+
+# ----------------------------------------------------------------------------
+# Reference model and cases
+# ----------------------------------------------------------------------------
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-check:
+	$(PYTHON) model/test_model.py
+
+# ----------------------------------------------------------------------------
+# Lint
+# ----------------------------------------------------------------------------
+
+RTL_FILES := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+SRAM_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_MODELS := tb/models/sg13g2_slgcp_1.v \
+              $(SRAM_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+              $(SRAM_DIR)/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
+              $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+lint:
+	verilator --lint-only -Wall -Wno-MULTITOP +define+FUNCTIONAL --top-module rcb_top $(SIM_MODELS) $(RTL_FILES)
+
+# ----------------------------------------------------------------------------
+# Testbench, flow and power
+# ----------------------------------------------------------------------------
+
+include tb/bench.mk
+include flow/flow.mk
+include power/power.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off groups run in CI
+# ----------------------------------------------------------------------------
+
+signoff-quick:
+	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff-quick
+
+mutants:
+	$(SIGNOFF) --only mutants --out $(BUILD)/signoff-mutants
+
+test: model-check signoff-quick mutants ci-flow
+
+ci: test
+
+clean:
+	rm -rf $(BUILD)/bench $(BUILD)/signoff-quick $(BUILD)/signoff-mutants
