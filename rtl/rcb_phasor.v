@@ -96,32 +96,36 @@ module rcb_phasor #(
     // Bin frequency
     // ------------------------------------------------------------------------
 
+    // The estimate and the step are captured first, so the adders below do not
+    // follow the screen while the phasor is idle.
+    reg [15:0] estimate_held;
+    reg [15:0] step_held;
+
+    always @(posedge frequency_clk) begin
+        estimate_held <= estimate;
+        step_held     <= bin_step;
+    end
+
     localparam integer OFFSET        = 2 * BIN - BINS + 1;
     localparam integer STEP_MULTIPLE = (OFFSET < 0) ? -OFFSET : OFFSET;
 
-    wire [15:0] step_offset = bin_step * STEP_MULTIPLE[15:0];
-    wire [15:0] bin_frequency;
+    wire [15:0] step_offset = step_held * STEP_MULTIPLE[15:0];
+    wire [15:0] frequency;
 
     generate
         if (OFFSET < 0) begin : g_below
-            assign bin_frequency = estimate - step_offset;
+            assign frequency = estimate_held - step_offset;
         end else begin : g_above
-            assign bin_frequency = estimate + step_offset;
+            assign frequency = estimate_held + step_offset;
         end
     endgenerate
-
-    reg [15:0] frequency;
-
-    always @(posedge frequency_clk) begin
-        frequency <= bin_frequency;
-    end
 
     // ------------------------------------------------------------------------
     // Slot phases
     // ------------------------------------------------------------------------
 
     // The table index is formed beside the phase from the same operands, so
-    // the rounding add does not follow the phase add in one cycle.
+    // the rounding add does not follow the phase add.
     reg [15:0] phase0;
     reg [15:0] phase1;
     reg [9:0]  index0;
