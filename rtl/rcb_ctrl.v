@@ -14,7 +14,7 @@ module rcb_ctrl (
     output reg  [15:0] subframe_count,
     output reg         search_end,
     output wire        pass_start,
-    output wire        first_subframe,
+    output reg         first_subframe,
     input  wire        re_ready,
     input  wire        re_write,
     input  wire        re_good,
@@ -178,13 +178,16 @@ module rcb_ctrl (
     reg count_step;
     reg first_update;
 
+    // a flag rather than a zero count, which recurs when SUBFRAME wraps
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            count_step   <= 1'b0;
-            first_update <= 1'b0;
+            count_step     <= 1'b0;
+            first_update   <= 1'b0;
+            first_subframe <= 1'b1;
         end else begin
-            count_step   <= pass_done;
-            first_update <= count_step & first_subframe;
+            count_step     <= pass_done;
+            first_update   <= count_step & first_subframe;
+            first_subframe <= search_start | (first_subframe & !count_step);
         end
     end
 
@@ -207,7 +210,6 @@ module rcb_ctrl (
         end
     end
 
-    assign first_subframe = (subframe_count == 16'd0);
     assign subframe       = subframe_count - 16'd1;
 
     // ------------------------------------------------------------------------
