@@ -1,0 +1,93 @@
+# ============================================================================
+# config.mk : OpenROAD flow settings of level rcb
+# ============================================================================
+
+RCB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+RCB_FLOW := $(RCB_ROOT)/flow
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS   := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = rcb_top
+export DESIGN_NICKNAME = rcb
+export PLATFORM        = ihp-sg13g2
+
+ifeq ($(origin VERILOG_FILES), undefined)
+  RCB_RTL := $(shell /usr/bin/python3 -c "import json;print(' '.join(json.load(open('$(RCB_ROOT)/design.json'))['files']))")
+  export VERILOG_FILES := $(addprefix $(RCB_ROOT)/,$(RCB_RTL))
+endif
+export VERILOG_TOP_PARAMS ?=
+export SDC_FILE      = $(RCB_FLOW)/rcb_func.sdc
+export RCB_SDC       = $(SDC_FILE)
+
+export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS  = $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export LIB_FILES      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA                = 1
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core outline in um, from the area plan of the specification, section 8.
+CORE_WIDTH  ?= 1915
+CORE_HEIGHT ?= 1277
+DIE_MARGIN  ?= 10
+
+export DIE_AREA  := 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(DIE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(DIE_MARGIN)" | bc)
+export CORE_AREA := $(DIE_MARGIN) $(DIE_MARGIN) $(shell echo "$(CORE_WIDTH) + $(DIE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + $(DIE_MARGIN)" | bc)
+
+export REMOVE_ABC_BUFFERS  = 1
+export MAKE_TRACKS         = $(RCB_FLOW)/make_tracks.tcl
+export FASTROUTE_TCL       = $(RCB_FLOW)/fastroute.tcl
+export POST_FLOORPLAN_TCL  = $(RCB_FLOW)/scan_replace.tcl
+export MACRO_PLACE_HALO    = 15 15
+export MACRO_PLACEMENT_TCL = $(RCB_FLOW)/floorplan.tcl
+export TAPCELL_TCL         = $(RCB_FLOW)/rows.tcl
+export PDN_TCL             = $(RCB_FLOW)/pdn.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export IO_PLACER_H       = Metal3
+export IO_PLACER_V       = Metal2
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY                  = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(RCB_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL          = $(RCB_FLOW)/post_place.tcl
+export HOLD_SLACK_MARGIN              = 0.05
+export SETUP_SLACK_MARGIN             = 0.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 holds on the tree too.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(RCB_FLOW)/post_cts.tcl
