@@ -1,0 +1,8 @@
+# ============================================================================
+# power.mk : power target, included by the project Makefile
+# ============================================================================
+
+.PHONY: power
+
+power:
+	bash scripts/power.sh

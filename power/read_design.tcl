@@ -1,0 +1,23 @@
+# ============================================================================
+# read_design.tcl : database and typical Liberty views
+# ============================================================================
+
+read_db $::env(POWER_ODB)
+
+set kit_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $kit_libs/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# Macro views follow the masters that the database holds, so a missing
+# typical Liberty stops the run instead of leaving a macro unpowered.
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {![$master isBlock]} {
+            continue
+        }
+        set macro_lib $kit_libs/sg13g2_sram/lib/[$master getName]_typ_1p20V_25C.lib
+        if {![file exists $macro_lib]} {
+            error "no typical Liberty for macro [$master getName]"
+        }
+        read_liberty $macro_lib
+    }
+}
