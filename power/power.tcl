@@ -39,3 +39,37 @@ foreach group $groups {
     set values [lrange $values 4 end]
 }
 close $figures
+
+# ----------------------------------------------------------------------------
+# Standard-cell power by unit
+# ----------------------------------------------------------------------------
+
+# Instance names keep the RTL hierarchy, so the first level names the unit
+# and, inside a bin, the second level names its lane, phasor or bank port.
+set scene [sta::cmd_scene]
+array set unit_power {}
+foreach cell [get_cells *] {
+    if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+        continue
+    }
+    set path [split [get_full_name $cell] /]
+    if {[llength $path] == 1} {
+        set unit "top level"
+    } elseif {[string match g_bin* [lindex $path 0]] && [llength $path] > 2} {
+        set unit [join [lrange $path 0 1] /]
+    } else {
+        set unit [lindex $path 0]
+    }
+    regsub -all {\[[0-9]+\]} $unit {[*]} unit
+    set total [lindex [sta::instance_power $cell $scene] 3]
+    if {[info exists unit_power($unit)]} {
+        set unit_power($unit) [expr {$unit_power($unit) + $total}]
+    } else {
+        set unit_power($unit) $total
+    }
+}
+set units [open $run_dir/units.txt w]
+foreach unit [lsort [array names unit_power]] {
+    puts $units "$unit\t$unit_power($unit)"
+}
+close $units

@@ -94,6 +94,16 @@ def read_operands(out):
     return rows, results
 
 
+def read_units(path):
+    units = {}
+    for line in read_text(path).splitlines():
+        unit, total = line.rsplit("\t", 1)
+        units[unit] = float(total)
+    if not units:
+        raise Unreadable(f"{path} has no unit power")
+    return units
+
+
 def cell_power(figures):
     # standard cells are every group but the macros and pads
     return [sum(figures[group][column] for group in ("sequential", "combinational", "clock"))
@@ -115,6 +125,7 @@ def main():
         figures = {run: read_figures(os.path.join(out, "runs", run, "figures.txt")) for run in RUNS}
         annotation = {run: read_annotation(os.path.join(out, "runs", run, "annotation.txt")) for run in RUNS}
         netlist_bench = {run: bench_result(os.path.join(out, "logs", f"netlist-run-{run}.log")) for run in RUNS}
+        units = {run: read_units(os.path.join(out, "runs", run, "units.txt")) for run in RUNS}
         flops, gated, ungated = read_flops(os.path.join(out, "flops.txt"))
         rows, operand_results = read_operands(out)
     except Unreadable as error:
@@ -163,6 +174,21 @@ def main():
     lines.append("Clock is the clock network (tree cells and clock gates) and is part of the")
     lines.append("internal and switching columns. Macros are reported apart and left out of")
     lines.append("the total and the ratios.")
+    lines.append("")
+
+    lines.append("Standard-cell power by unit, in mW and as a share of the workload total, is")
+    lines.append("given below. Top level holds the repair buffers and the glue that synthesis")
+    lines.append("placed outside the units.")
+    lines.append("")
+    lines.append(f"{'Unit':<28}" + "".join(f"{run:>18}" for run in RUNS))
+    names = sorted(set().union(*(units[run] for run in RUNS)))
+    for name in names:
+        cells = []
+        for run in RUNS:
+            value = units[run].get(name, 0.0)
+            share = value / totals["workload"] if totals["workload"] > 0 else 0.0
+            cells.append(f"{value * 1e3:>10.3f} {share:>6.1%}")
+        lines.append(f"{name:<28}" + " ".join(f"{cell:>17}" for cell in cells))
     lines.append("")
 
     if totals["workload"] <= 0:
