@@ -108,3 +108,9 @@ reason = "the flow swaps every flop for its scan twin and stitches the chains af
 what   = "latch"
 names  = ["scan_lockup_latch"]
 reason = "lockup latch between the clk and reg_clk parts of the last scan chain"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+          "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register holds more than 24 bits, so the top byte of the write data is never read"
