@@ -19,7 +19,9 @@ and add the subframes coherently.
 
 The block is one hardened level, ``rcb``, with top module ``rcb_top``. Its
 parameter ``BINS`` is the number of Doppler bins per start candidate (3 to 5,
-4 as built). For every subframe the block:
+3 as built). It was chosen at the first synthesis as the value nearest the
+planned 31,000 cells: 42,379 logic cells (without buffers and ties) at
+``BINS`` = 3, 50,496 at 4 and 57,982 at 5. For every subframe the block:
 
 1. accepts the N REs, writes them to the RE buffer and forms the differential
    sum D(n) with the previous subframe,

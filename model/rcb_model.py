@@ -180,7 +180,7 @@ class Entry:
 
 
 class RcbModel:
-    def __init__(self, bins=4):
+    def __init__(self, bins=3):
         if not 3 <= bins <= 5:
             raise ModelError("BINS must be 3 to 5")
         self.bins = bins

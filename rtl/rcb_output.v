@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rcb_output #(
-    parameter BINS = 4
+    parameter BINS = 3
 ) (
     input  wire               clk,
     input  wire               rst_n,

@@ -4,7 +4,7 @@
 
 module rcb_phasor #(
     parameter BIN  = 0,
-    parameter BINS = 4
+    parameter BINS = 3
 ) (
     input  wire        clk,
     input  wire        rst_n,

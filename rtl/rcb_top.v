@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rcb_top #(
-    parameter BINS = 4
+    parameter BINS = 3
 ) (
     input  wire        re_valid,
     output wire        re_ready,

@@ -615,9 +615,12 @@ module rcb_tb;
         end
     endtask
 
+    // Doppler bins of the design as built
+    localparam logic [7:0] BUILT_BINS = 8'd3;
+
     function automatic logic [31:0] reset_value(input logic [7:0] address);
         case (address)
-            ADDRESS_ID:           return 32'h5243_0104;
+            ADDRESS_ID:           return {24'h5243_01, BUILT_BINS};
             ADDRESS_LEVELS:       return 32'h0000_6543;
             ADDRESS_START_PERIOD: return 32'h0000_0008;
             default:              return 32'h0000_0000;
