@@ -6,6 +6,9 @@
 # constraints are read again before repair. The flow has unset SDC_FILE here.
 set ::clock_tree_built 1
 source $::env(RCB_SDC)
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
+check_placement -verbose
 global_connect

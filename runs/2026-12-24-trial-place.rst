@@ -107,8 +107,12 @@ area from the tree and hold repair.
 
 The larger core keeps the floorplan rules unchanged, since every macro and
 pin window follows from the outline. The second run was synthesized again
-from a391842 and differs by 12 logic cells. The outline is left at the plan
-in ``flow/config.mk`` until ``BINS`` is chosen.
+from a391842 and differs by 12 logic cells.
+
+The clock tree and hold repair of section 6 took the cells from 794,353 to
+914,438 um2 (+15%), which would put the 2,046 x 1,364 um core at 57.6%. At
+``BINS`` = 4 the core for 56% is therefore about 2,075 x 1,385 um. The
+outline is left at the plan in ``flow/config.mk`` until ``BINS`` is chosen.
 
 5. Stage times
 ==============
@@ -131,7 +135,26 @@ Placement ran on 8 threads of a machine shared with other runs.
    CI checks after placement           3:10
    ==================================  ========
 
-6. Check of the floorplan check
+6. Clock tree hook
+==================
+
+The tree stage was run once on the planned core, with the RTL of a391842,
+to prove the hook that reads the SDC again on the built tree. The written SDC carries the
+reference pins (296 port delays), and the repair after the hook inserted
+986 hold buffers::
+
+   source /work/main/flow/post_cts.tcl
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 696 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 986 hold buffers.
+
+The legalization that follows moved cells by up to 125 um. A session at the
+slow corner alone then read a WNS of -0.28 ns and a TNS of -1.95 ns over 8
+endpoints, all on ``write_word`` of one lane of bin 2, and 2 hold misses of
+at most 0.01 ns. The tree itself (macro clock advance, fanout, skew) was not
+judged.
+
+7. Check of the floorplan check
 ===============================
 
 Bank 2 of the placed database was turned from MX to R0 in place and written
@@ -140,7 +163,7 @@ to a copy. ``check_floorplan.tcl`` failed on it with exit code 1::
    FAIL  macros/bank2  R0 at 195 11, wanted MX on the south edge
    FLOORPLAN CHECK FAIL (1)
 
-7. Open
+8. Open
 =======
 
 * ``BINS`` is not chosen. Every value lies above the planned count.
@@ -151,6 +174,6 @@ to a copy. ``check_floorplan.tcl`` failed on it with exit code 1::
 * Shift mode was judged only by the early sign-off run. The flow repairs
   the functional mode, and the shift hold at ``scan_in`` rests on the
   functional minimum delay of 0 ns.
-* The clock tree, routing and the partial placement blockages along the
-  bank pin edges were not judged. Crossings, structure, placement, macros
+* Routing, and the effect of the partial placement blockages along the
+  bank pin edges, were not judged. Crossings, structure, placement, macros
   and grid passed in a sign-off run on the placed database.
