@@ -527,8 +527,13 @@ module rcb_screen (
         end else begin
             detect_valid <= detect_valid | detect_write;
 
-            if (queue_pop) begin
-                detect_bin[3*queue_head +: 3] <= best_bin;
+            // Each record is written at a fixed index. A part-select indexed by
+            // queue_head reads into Yosys as a shift below bit 0, which
+            // two-state simulation of that netlist turns into zeros.
+            for (k = 0; k < 4; k = k + 1) begin
+                if (queue_pop && (queue_head == k[1:0])) begin
+                    detect_bin[3*k +: 3] <= best_bin;
+                end
             end
 
             if (step == 4'd8) begin
