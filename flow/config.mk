@@ -50,9 +50,10 @@ export ABC_AREA                = 1
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core outline in um, from the area plan of the specification, section 8.
-CORE_WIDTH  ?= 1915
-CORE_HEIGHT ?= 1277
+# Core outline in um at BINS = 3, from the area plan of the specification,
+# section 8, recomputed from the trial placement.
+CORE_WIDTH  ?= 1851
+CORE_HEIGHT ?= 1234
 DIE_MARGIN  ?= 10
 
 export DIE_AREA  := 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(DIE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(DIE_MARGIN)" | bc)
