@@ -10,22 +10,20 @@ Trial Synthesis and Placement of rcb
 1. Run
 ======
 
-The RTL of the working tree at commit 97cbe43, whose differential unit and
-screen landed later as a391842, was synthesized at ``BINS`` = 3, 4 and 5
-and placed at ``BINS`` = 4 on the planned core of 1,915 x 1,277 um. The flow is ORFS with
-the settings of ``flow/config.mk``: two corners (slow and fast), ABC area
-script, hierarchical synthesis, scan swapped in the database after the
-floorplan and stitched after the first placement, and the functional SDC.
-A second placement at ``BINS`` = 4, on a core of 2,046 x 1,364 um, checked
-the outline that the measured area asks for. Timing below is at the slow
-corner (1.08 V, 125 C) with ideal clocks, the 5% derates, the specification's
-uncertainties and placement parasitics.
+The RTL was synthesized at ``BINS`` = 3, 4 and 5, then placed at ``BINS`` =
+4, the planned value, and after ``BINS`` was set to 3 (commit 40b7308) at 3.
+The flow is ORFS with the settings of ``flow/config.mk``: two corners (slow
+and fast), ABC area script, hierarchical synthesis, scan swapped in the
+database after the floorplan and stitched after the first placement, and
+the functional SDC. Timing below is at the slow corner (1.08 V, 125 C) with
+ideal clocks, the 5% derates, the specification's uncertainties and
+placement parasitics.
 
 2. Cell count
 =============
 
-The counts below are the flattened synthesized netlist, with logic cells
-counted without buffers and ties.
+The counts below are the flattened synthesized netlist of the working tree
+at commit 97cbe43, with logic cells counted without buffers and ties.
 
 .. table:: Synthesized size by BINS
 
@@ -39,109 +37,113 @@ counted without buffers and ties.
 
 Each bin adds about 7,800 logic cells. ``BINS`` = 3 comes nearest the planned
 31,000 cells and still lies 37% above it. The cells are smaller than planned
-(13.2 um2 against 19 um2 with scan), so area grows less than the count.
+(13.2 um2 against 19 um2 with scan), so area grows less than the count. The
+placed ``BINS`` = 3 netlist, from commit cdda4ec, has 42,251 logic cells.
 
 3. Placement
 ============
 
-The flow placed the design with no setup violation. The functional SDC
-matched every name in both modes, no endpoint was left unconstrained, every
-supply pin reached the grid, and the floorplan and scan check passed. The
-lines below are from the timing session and ``check_floorplan.tcl``::
+Every placement below met setup. On both placements of the planned core the
+functional and shift SDCs matched every name, no endpoint was left
+unconstrained and every supply pin reached the grid. The floorplan and scan
+check passed on all three except where the table says so. The
+lines below are from the timing session, ``check_floorplan.tcl`` and the
+early sign-off run on the ``BINS`` = 3 database::
 
    tns max 0.00
    wns max 0.00
-   worst slack max 0.44
+   worst slack max 0.38
    worst slack min -0.60
-   PASS  utilization  60.8% (cells 794353 um2, macros 688891 um2, core 2439085 um2; band 50% to 62%)
-   PASS  scan/balance  lengths 643 643 643 643 643 643 642 642
-   PASS  scan/coverage  5142 of 5142 scan flops on a chain
+   PASS  utilization  50.0% (cells 681458 um2, macros 538789 um2, core 2439085 um2; band 48% to 58%)
+   PASS  scan/balance  lengths 551 551 551 551 550 550 550 550
+   PASS  scan/coverage  4404 of 4404 scan flops on a chain
    SIGNOFF PARTIAL rcb (not signed off): 4 passed; not applicable: placement; ...
 
-The worst setup paths are given below.
+The three placements compare as follows.
 
-.. table:: Worst setup paths at the slow corner, planned core
+.. table:: Placed results
 
-   ===============================================  ==============  =========  ==========
-   Endpoint                                         Start           Arrival    Slack (ns)
-   ===============================================  ==============  =========  ==========
-   ``u_ctrl/stream_slot``                           subframe count  7.63       0.44
-   ``u_ctrl/stream_pending``                        subframe count  7.59       0.50
-   ``g_bin[2].u_bin/u_phasor/sin0[8]``              phase           7.16       0.84
-   ``u_screen/g_entry[1].u_entry/sum_i[22]``        running sum     7.10       0.91
-   Bank read data (``A_DOUT`` to ``stream_low``)    bank macro      7.06       1.02
-   ===============================================  ==============  =========  ==========
+   ====================================  ==============  ==============  ==============
+   Figure                                BINS 4          BINS 4          BINS 3
+   ====================================  ==============  ==============  ==============
+   Core (um)                             1,915 x 1,277   2,046 x 1,364   1,915 x 1,277
+   Cell area after placement (um2)       794,353         806,679         681,458
+   Macro area (um2)                      688,891         688,891         538,789
+   Utilization after placement           60.8%           53.7%           50.0%
+   Worst setup slack (ns)                0.44            0.55            0.38
+   Setup TNS (ns)                        0               0               0
+   Worst hold slack, ideal clocks (ns)   -0.60           -0.60           -0.60
+   Scan chain lengths                    642 to 643      642 to 643      550 to 551
+   Floorplan check                       utilization     pass            pass
+   ====================================  ==============  ==============  ==============
 
-The sequencer path runs through 35 gate levels from the subframe counter,
-across the RE intake's framing logic and back, so it is the first candidate
-for a pipeline stage if the tree costs more than 0.44 ns. The bank read path
-has 6.82 ns of macro access with derate and will lose the 0.8 ns clock
-advance of the macros, which leaves about 0.2 ns. All 319 hold misses
-lie on macro inputs (271 on ``A_DIN``, 26 on ``A_ADDR``, 16 on ``A_BM`` and 6
-on the buffer's ``B_ADDR``), at most 0.60 ns with ideal clocks, which the
-planned clock advance of the macros covers.
+The worst setup paths of the ``BINS`` = 3 placement are given below.
+
+.. table:: Worst setup paths at the slow corner, BINS = 3
+
+   ==============================================  =========================  =======  ==========
+   Endpoint                                        Start                      Arrival  Slack (ns)
+   ==============================================  =========================  =======  ==========
+   ``u_screen/g_entry[3].u_entry/y[23]``           ``u_screen/period_count``  7.64     0.38
+   ``u_screen/g_entry[3].u_entry/sum_q[20]``       ``u_screen/period_count``  7.62     0.41
+   ``u_output/cmb_eof``                            stream control             7.61     0.47
+   Bank read data (``A_DOUT`` to ``stream_low``)   bank macro                 7.06     1.01
+   ==============================================  =========================  =======  ==========
+
+At ``BINS`` = 4 the worst path ran from the sequencer's subframe counter
+through 35 gate levels across the RE intake to ``u_ctrl/stream_slot`` (0.44
+ns). The bank read path has 6.82 ns of macro access with derate and will
+lose the 0.8 ns clock advance of the macros, which leaves about 0.2 ns. All
+hold misses lie on macro inputs (at ``BINS`` = 4, 271 on ``A_DIN``, 26 on
+``A_ADDR``, 16 on ``A_BM`` and 6 on the buffer's ``B_ADDR``), at most 0.60
+ns with ideal clocks, which the planned clock advance of the macros covers.
 
 4. Outline
 ==========
 
-The planned core reads 60.8% at placement, before the clock tree and hold
-repair, against 56% to be met on the routed design. The placed cells with
-scan and repair buffers take 794,353 um2, where the plan allowed 680,000 um2
-with the clock tree and all repair. The design was therefore placed again on
-a core of 2,046 x 1,364 um (1.5:1), sized for 56% after about 10% more cell
-area from the tree and hold repair.
+The specification's 56% holds on the routed design. On the planned core,
+``BINS`` = 4 placed at 60.8%, where the plan allowed 680,000 um2 of cells
+with the clock tree and all repair, and the design was therefore placed
+again on a core of 2,046 x 1,364 um. The tree and hold repair of section 6
+then took the ``BINS`` = 4 cells from 794,353 to 914,438 um2 (+15%), which
+sets the placed band of the floorplan check at 48% to 58%.
 
-.. table:: Planned and recomputed outline at BINS = 4
-
-   ====================================  =================  =================
-   Figure                                1,915 x 1,277 um   2,046 x 1,364 um
-   ====================================  =================  =================
-   Core area (um2)                       2,439,085          2,783,870
-   Cell area after placement (um2)       794,353            806,679
-   Utilization after placement           60.8%              53.7%
-   Worst setup slack (ns)                0.44               0.55
-   Setup TNS (ns)                        0                  0
-   Worst hold slack, ideal clocks (ns)   -0.60              -0.60
-   Global placement (min:s)              6:26               5:52
-   ====================================  =================  =================
-
-The larger core keeps the floorplan rules unchanged, since every macro and
-pin window follows from the outline. The second run was synthesized again
-from a391842 and differs by 12 logic cells.
-
-The clock tree and hold repair of section 6 took the cells from 794,353 to
-914,438 um2 (+15%), which would put the 2,046 x 1,364 um core at 57.6%. At
-``BINS`` = 4 the core for 56% is therefore about 2,075 x 1,385 um. The
-outline is left at the plan in ``flow/config.mk`` until ``BINS`` is chosen.
+With the same growth, ``BINS`` = 3 on the planned core comes to about 54% after
+the tree, so the planned outline holds for the chosen ``BINS``, with room
+for the repairs of routing. At ``BINS`` = 4 the core for 56% would be about
+2,075 x 1,385 um. The outline stays at the plan in ``flow/config.mk``.
 
 5. Stage times
 ==============
 
 Placement ran on 8 threads of a machine shared with other runs.
 
-.. table:: Elapsed time per stage, planned core
+.. table:: Elapsed time per stage, BINS = 3
 
    ==================================  ========
    Stage                               min:s
    ==================================  ========
-   Synthesis                           1:08
-   Floorplan, scan swap                0:47
-   Macros, rows, grid                  0:10
-   Placement without pins, stitching   0:28
-   Global placement                    6:26
-   Placement repair                    2:33
-   Detailed placement                  2:21
-   Floorplan to placement, in all      14:30
-   CI checks after placement           3:10
+   Synthesis                           0:58
+   Floorplan, scan swap                0:29
+   Macros, rows, grid                  0:08
+   Placement without pins, stitching   0:47
+   Global placement                    5:23
+   Placement repair                    1:53
+   Detailed placement                  2:06
+   Synthesis to placement, in all      12:18
+   CI checks after placement           2:29
    ==================================  ========
+
+At ``BINS`` = 4 global placement took 6:26 and the whole run 14:30, without
+synthesis.
 
 6. Clock tree hook
 ==================
 
-The tree stage was run once on the planned core, with the RTL of a391842,
-to prove the hook that reads the SDC again on the built tree. The written SDC carries the
-reference pins (296 port delays), and the repair after the hook inserted
-986 hold buffers::
+The tree stage was run once at ``BINS`` = 4 on the planned core, with the
+RTL of a391842, to prove the hook that reads the SDC again on the built
+tree. The written SDC carries the reference pins (296 port delays), and the
+repair after the hook inserted 986 hold buffers::
 
    source /work/main/flow/post_cts.tcl
    [INFO RSZ-0098] No setup violations found
@@ -157,18 +159,19 @@ judged.
 7. Check of the floorplan check
 ===============================
 
-Bank 2 of the placed database was turned from MX to R0 in place and written
-to a copy. ``check_floorplan.tcl`` failed on it with exit code 1::
+Bank 2 of the ``BINS`` = 4 placed database was turned from MX to R0 in place
+and written to a copy. ``check_floorplan.tcl`` failed on it with exit code 1::
 
    FAIL  macros/bank2  R0 at 195 11, wanted MX on the south edge
    FLOORPLAN CHECK FAIL (1)
 
+The ``BINS`` = 4 database on the planned core fails the utilization band of
+the same check at 60.8%.
+
 8. Open
 =======
 
-* ``BINS`` is not chosen. Every value lies above the planned count.
-* The outline must grow at ``BINS`` = 4. The recomputed core was placed,
-  not routed.
+* ``BINS`` = 3 still lies 37% above the planned cell count.
 * The macro pins lie on no track pitch, so ``place_macro`` aligns none of
   them (MPL-0002). Pin access is left to the router.
 * Shift mode was judged only by the early sign-off run. The flow repairs
@@ -176,4 +179,7 @@ to a copy. ``check_floorplan.tcl`` failed on it with exit code 1::
   functional minimum delay of 0 ns.
 * Routing, and the effect of the partial placement blockages along the
   bank pin edges, were not judged. Crossings, structure, placement, macros
-  and grid passed in a sign-off run on the placed database.
+  and grid passed in sign-off runs on both placed databases of the planned
+  core.
+* The floorplans at ``BINS`` = 3 and 5 (the latter on a 2,017 x 1,345 um
+  core) were built through the grid. ``BINS`` = 5 was not placed.

@@ -7,7 +7,6 @@
 
 set odb_file    $::env(CHECK_ODB)
 set config_file [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : "flow/config.mk"}]
-set utilization_band {0.50 0.62}
 set halo_um     15.0
 set chain_count 8
 set tail_chain  7
@@ -51,6 +50,10 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+# The specification's 56% holds on the routed design. The tree and hold
+# repair add about 15% of cell area after placement, so the placed design
+# is held to a band below it.
+set utilization_band {0.48 0.58}
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 lassign $utilization_band low high
 verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
@@ -180,11 +183,12 @@ foreach blockage [$block getBlockages] {
         incr partial
     } else {
         incr hard
-        if {[dict exists $banks 2] && [dict exists $banks 3]} {
+        if {[dict exists $banks 2]} {
             set box [$blockage getBBox]
-            set window_x0 [[[dict get $banks 2] getBBox] xMax]
-            set window_x1 [[[dict get $banks 3] getBBox] xMin]
-            if {[$box yMin] < [[[dict get $banks 2] getBBox] yMax] && [$box xMax] > $window_x0 && [$box xMin] < $window_x1} {
+            set south_top [[[dict get $banks 2] getBBox] yMax]
+            set gap_x0 [[[dict get $banks 2] getBBox] xMax]
+            set gap_x1 [expr {[dict exists $banks 3] ? [[[dict get $banks 3] getBBox] xMin] : [$core xMax]}]
+            if {[$box yMin] < $south_top && [$box xMax] > $gap_x0 && [$box xMin] < $gap_x1} {
                 incr window_blocked
             }
         }
@@ -211,14 +215,16 @@ proc pin_side {bterm} {
     return [list none {}]
 }
 
-if {[dict exists $banks 2] && [dict exists $banks 3]} {
+# The south window lies east of bank 2, up to bank 3 where there is one.
+set window_x0 [$die xMin]
+set window_x1 [$die xMax]
+set south_x0  [$die xMax]
+if {[dict exists $banks 2]} {
     set window_x0 [[[dict get $banks 2] getBBox] xMax]
+    set south_x0  [[[dict get $banks 2] getBBox] xMin]
+}
+if {[dict exists $banks 3]} {
     set window_x1 [[[dict get $banks 3] getBBox] xMin]
-    set south_x0 [[[dict get $banks 2] getBBox] xMin]
-} else {
-    set window_x0 [$die xMin]
-    set window_x1 [$die xMax]
-    set south_x0 [$die xMax]
 }
 
 set wrong {}
