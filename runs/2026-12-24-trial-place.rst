@@ -108,10 +108,9 @@ again on a core of 2,046 x 1,364 um. The tree and hold repair of section 6
 then took the ``BINS`` = 4 cells from 794,353 to 914,438 um2 (+15%), which
 sets the placed band of the floorplan check at 48% to 58%.
 
-With the same growth, ``BINS`` = 3 on the planned core comes to about 54% after
-the tree, so the planned outline holds for the chosen ``BINS``, with room
-for the repairs of routing. At ``BINS`` = 4 the core for 56% would be about
-2,075 x 1,385 um. The outline stays at the plan in ``flow/config.mk``.
+With the same growth, ``BINS`` = 3 on the planned core comes to about 54%
+after the tree, so the planned outline is slightly large for the chosen
+``BINS``. At ``BINS`` = 4 the core for 56% would be about 2,075 x 1,385 um.
 
 5. Stage times
 ==============
