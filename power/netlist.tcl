@@ -4,6 +4,17 @@
 
 source [file join [file dirname [info script]] read_design.tcl]
 
+# Clock tree cells are named after the nets they drive, with a literal slash
+# that an activity file cannot express, so the slash becomes a dot in the
+# copy of the database that the power runs read.
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string first "\\/" $name] >= 0} {
+        $inst rename [string map {"\\/" "."} $name]
+    }
+}
+write_db $::env(POWER_ODB)
+
 set out_dir $::env(POWER_OUT)
 write_verilog $out_dir/netlist.v
 

@@ -11,7 +11,6 @@ read_sdc $::env(POWER_SDC)
 # ----------------------------------------------------------------------------
 
 if {$::env(POWER_SPEF) ne ""} {
-    set_propagated_clock [all_clocks]
     read_spef $::env(POWER_SPEF)
 } else {
     source $::env(POWER_RC)
@@ -53,7 +52,9 @@ foreach cell [get_cells *] {
         continue
     }
     set path [split [get_full_name $cell] /]
-    if {[llength $path] == 1} {
+    if {[regexp {^clk(buf|load)} [lindex $path 0]]} {
+        set unit "clock tree"
+    } elseif {[llength $path] == 1} {
         set unit "top level"
     } elseif {[string match g_bin* [lindex $path 0]] && [llength $path] > 2} {
         set unit [join [lrange $path 0 1] /]

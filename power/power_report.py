@@ -177,8 +177,9 @@ def main():
     lines.append("")
 
     lines.append("Standard-cell power by unit, in mW and as a share of the workload total, is")
-    lines.append("given below. Top level holds the repair buffers and the glue that synthesis")
-    lines.append("placed outside the units.")
+    lines.append("given below. Clock tree holds the buffers of the clock tree synthesis, and")
+    lines.append("top level the repair buffers and the glue that synthesis placed outside the")
+    lines.append("units.")
     lines.append("")
     lines.append(f"{'Unit':<28}" + "".join(f"{run:>18}" for run in RUNS))
     names = sorted(set().union(*(units[run] for run in RUNS)))

@@ -99,7 +99,7 @@ bins=$(sed -n 's/^ *parameter *\(integer *\)\?BINS *= *\([0-9]\+\).*/\2/p' rtl/r
 [ -n "$bins" ] || fail "BINS not found in rtl/rcb_top.v"
 
 cat > "$out/inputs.txt" <<EOF
-database  $odb
+database  $odb, written $(date -r "$odb" "+%Y-%m-%d %H:%M")
 parasitics ${spef:-estimated from placement ($rc)}
 sdc       $sdc
 netlist   $out/netlist.v
@@ -108,17 +108,23 @@ bins      $bins
 runs      $runs
 EOF
 
-export POWER_ODB=$odb
+# The flow may rewrite its results during a run, so every step reads one copy.
+cp "$odb" "$out/design.odb"
+export POWER_ODB=$out/design.odb
+export POWER_SPEF=
+if [ -n "$spef" ]; then
+    cp "$spef" "$out/design.spef"
+    POWER_SPEF=$out/design.spef
+fi
 export POWER_OUT=$out
 export POWER_SDC=$sdc
-export POWER_SPEF=$spef
 export POWER_RC=$rc
 
 # ----------------------------------------------------------------------------
 # Netlist, gated flops and cell models
 # ----------------------------------------------------------------------------
 
-step netlist openroad -no_init -exit power/netlist.tcl
+step netlist openroad -no_init -threads 1 -exit power/netlist.tcl
 
 liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 step cells yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $out/cells_liberty.v"
@@ -157,13 +163,14 @@ for run in $runs; do
     mkdir -p "$out/runs/$run"
 done
 
+# A hung simulation or tool fails the script instead of stalling it.
 parallel netlist-run \
-    '"$out/netlist_sim/rcb_power_tb" +test=$name +activity=$out/runs/$name/simulated.saif +period_ns=$period_ns &&
+    'timeout 900 "$out/netlist_sim/rcb_power_tb" +test=$name +activity=$out/runs/$name/simulated.saif +period_ns=$period_ns &&
      python3 power/saif_hierarchy.py $out/runs/$name/simulated.saif $out/runs/$name/activity.saif &&
      rm $out/runs/$name/simulated.saif' \
     $runs
 parallel operand-run \
-    '"$out/operand_sim/rcb_operand_tb" +test=$name +period_ns=$period_ns' \
+    'timeout 300 "$out/operand_sim/rcb_operand_tb" +test=$name +period_ns=$period_ns' \
     $runs
 
 # ----------------------------------------------------------------------------
@@ -171,7 +178,7 @@ parallel operand-run \
 # ----------------------------------------------------------------------------
 
 parallel power \
-    'POWER_SAIF=$out/runs/$name/activity.saif POWER_RUN_DIR=$out/runs/$name openroad -no_init -exit power/power.tcl' \
+    'POWER_SAIF=$out/runs/$name/activity.saif POWER_RUN_DIR=$out/runs/$name timeout 900 openroad -no_init -threads 1 -exit power/power.tcl' \
     $runs
 
 python3 power/power_report.py "$out"
