@@ -15,7 +15,8 @@ from rcb_model import (
     ADDRESS_ID, ADDRESS_IRQ_ENABLE, ADDRESS_LEVELS, ADDRESS_START_PERIOD,
     ADDRESS_STATUS, ADDRESS_SUBFRAME, ADDRESS_THRESH, CTRL_START, CTRL_STOP,
     ENTRIES, EVENT_CONFIG_ERROR, EVENT_FRAME_ERROR, EVENT_WRITE_IGNORED,
-    PHASE_IDLE, PHASE_INPUT, RcbModel,
+    PHASE_IDLE, PHASE_INPUT, PHASE_MODULUS, RcbModel, cordic_angle, magnitude,
+    narrow_sum, weight,
 )
 
 CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -46,6 +47,7 @@ class Case:
         self.subframes = 0
         self.stream_owed = 0
         self.settled = True
+        self.phases = []
 
     def comment(self, text):
         self.lines.append("# " + text)
@@ -76,6 +78,28 @@ class Case:
             self.subframes += 1
             self.cycles += UPDATE_CYCLES + 2 * self.model.frame_length + DRAIN_CYCLES
             self.stream_owed = len(self.model.stream) - words
+            self.note_phases()
+
+    def note_phases(self):
+        # slot phases of the coherent pass just modelled, before any release
+        record = self.model.log[-1]
+        opened = record["opened"][1] if record["opened"] else None
+        self.phases.append({slot: (slot == opened, list(self.model.theta[slot]))
+                            for slot in range(2) if self.model.slot_view >> slot & 1})
+
+    def streamed_offsets(self, bins):
+        # quarter-wave table offsets that reach each bin's streamed words
+        offsets = [set() for _ in range(bins)]
+        for n, record in enumerate(self.model.log):
+            if not record["streamed"]:
+                continue
+            slot, best = record["streamed"][1:]
+            for back in range(n, -1, -1):
+                first, theta = self.phases[back][slot]
+                offsets[best].add(((theta[best] + 32) >> 6) & 0xFF)
+                if first:
+                    break
+        return offsets
 
     def subframe(self, samples):
         last = len(samples) - 1
@@ -172,6 +196,177 @@ def signed16(value):
 
 
 # ----------------------------------------------------------------------------
+# Controlled differential sums
+# ----------------------------------------------------------------------------
+
+# The REs of a subframe come in pairs, the second RE of a pair being the
+# first times a sign. When the sign alternates from subframe to subframe the
+# two differential products cancel exactly, so a pair adds nothing to D(n)
+# however its REs are drawn, and when the sign repeats the pair adds twice
+# the product of its first RE. Every sum, and so every estimate, is chosen
+# while the REs stay random enough for the combined words to depend on each
+# phasor.
+
+class PairedSignal:
+    def __init__(self, generator, pairs):
+        self.generator = generator
+        self.pairs = pairs
+        self.previous = None
+        self.signs = [1] * pairs
+
+    def draw(self, amplitude):
+        return complex(self.generator.randint(-amplitude, amplitude), self.generator.randint(-amplitude, amplitude))
+
+    def difference(self, firsts, repeats):
+        total = 0j
+        for pair, first in enumerate(firsts):
+            if repeats[pair]:
+                previous = self.previous[pair]
+                total += 2 * complex(first.real * previous.real + first.imag * previous.imag,
+                                     first.imag * previous.real - first.real * previous.imag)
+        return narrow_sum(int(total.real)), narrow_sum(int(total.imag))
+
+    def emit(self, firsts, repeats):
+        samples = []
+        for pair, first in enumerate(firsts):
+            if self.previous is not None and not repeats[pair]:
+                self.signs[pair] = -self.signs[pair]
+            i, q = quantize(first)
+            samples.append((i, q))
+            samples.append((self.signs[pair] * i, self.signs[pair] * q))
+        self.previous = [complex(*quantize(first)) for first in firsts]
+        return samples
+
+
+def clamp(value, limit):
+    return complex(max(-limit, min(limit, round(value.real))), max(-limit, min(limit, round(value.imag))))
+
+
+def end_open_search(case):
+    if case.model.busy:
+        case.stop()
+        case.write(ADDRESS_EVENTS, 0xFF)
+
+
+def table_sweep(case, seed, target):
+    # One slot lives 256 subframes, and the estimate is steered so that the
+    # table offset of the target bin steps by an odd stride each subframe, so
+    # its stream passes every row of the quarter-wave table. A tone at that
+    # bin's phase makes it the best bin.
+    bin_step = 64 * 5
+    offset = (2 * target - case.model.bins + 1) * bin_step
+    for attempt in range(seed, seed + 200):
+        generator = random.Random(attempt)
+        plan = steer_offsets(generator, offset)
+        if plan:
+            break
+    else:
+        raise RuntimeError("%s: no estimate path visits every table offset" % case.name)
+
+    case.comment("table sweep of bin %d" % target)
+    end_open_search(case)
+    case.configure(0x0008, 256, bin_step, [0, 0, 0, 0])
+    case.start()
+    for samples in plan:
+        case.subframe(samples)
+    case.settle()
+    case.read_search()
+    case.stop()
+    case.write(ADDRESS_EVENTS, 0xFF)
+
+    streamed = case.model.log[-1]["streamed"]
+    if streamed is None or streamed[2] != target:
+        raise RuntimeError("%s: table sweep streamed no word of bin %d" % (case.name, target))
+    if len(case.streamed_offsets(case.model.bins)[target]) != 256:
+        raise RuntimeError("%s: table sweep missed table offsets" % case.name)
+
+
+def winner_search(case, seed):
+    # Four entries of consecutive starts live 256 subframes. Each subframe
+    # takes, of many drawn REs, the set whose sum leaves the two best scaled
+    # scores closest, so that W(m) of nearly every m decides a winner and a
+    # wrong weight moves the estimate and every later slot phase.
+    generator = random.Random(seed)
+    signal = PairedSignal(generator, 2)
+    case.comment("winner by close scaled scores")
+    end_open_search(case)
+    case.configure(0x0008, 1, 64 * 3, [0, 0, 0, 0])
+    case.start()
+    case.subframe(signal.emit([signal.draw(100), signal.draw(100)], [False, False]))
+    close = 0
+    for n in range(1, 256):
+        entries = [entry for entry in case.model.entries if entry is not None]
+        choice = None
+        for trial in range(60):
+            firsts = [signal.draw(100), signal.draw(100)]
+            repeats = [generator.random() < 0.5, generator.random() < 0.5]
+            step = signal.difference(firsts, repeats)
+            scored = []
+            for entry in entries:
+                total = (entry.sum_i + step[0], entry.sum_q + step[1])
+                scored.append((magnitude(*total) * weight(entry.count + 1), total))
+            best = max(range(len(scored)), key=lambda index: (scored[index][0], -index))
+            others = [score for index, score in enumerate(scored) if index != best]
+            if others and scored[best][0] > 0:
+                second = max(others)
+                gap = (scored[best][0] - second[0]) / scored[best][0]
+                apart = (cordic_angle(*scored[best][1]) - cordic_angle(*second[1])) % PHASE_MODULUS
+                if min(apart, PHASE_MODULUS - apart) < 1024:
+                    gap += 1
+            else:
+                gap = 2
+            if choice is None or gap < choice[0]:
+                choice = (gap, firsts, repeats)
+        if choice[0] < 0.01:
+            close += 1
+        case.subframe(signal.emit(choice[1], choice[2]))
+    case.settle()
+    case.read_search()
+    case.stop()
+    case.write(ADDRESS_EVENTS, 0xFF)
+    if close < 200:
+        raise RuntimeError("%s: only %d winners within 1%% of the next score" % (case.name, close))
+
+
+def steer_offsets(generator, offset):
+    signal = PairedSignal(generator, 3)
+    plan = [signal.emit([signal.draw(80), signal.draw(80), signal.draw(30)], [False] * 3)]
+    total = (0, 0)
+    theta = 0
+    stride = None
+    for n in range(1, 256):
+        for trial in range(400):
+            if n == 1:
+                firsts = [signal.draw(90), signal.draw(90), signal.draw(30)]
+                repeats = [True, True, True]
+            else:
+                firsts = [0j, 0j, signal.draw(30)]
+                repeats = [False, False, trial % 2 == 1]
+            step = signal.difference(firsts, repeats)
+            candidate = (total[0] + step[0], total[1] + step[1])
+            if candidate == (0, 0):
+                continue
+            frequency = (cordic_angle(*candidate) + offset) % PHASE_MODULUS
+            phase = (theta + frequency) % PHASE_MODULUS
+            index = ((phase + 32) >> 6) & 0xFF
+            if n == 1:
+                if index % 2 == 1:
+                    stride = index
+                    break
+            elif index == (n * stride) & 0xFF:
+                break
+        else:
+            return None
+        total = candidate
+        theta = phase
+        tone = 24 * cmath.exp(2j * math.pi * theta / PHASE_MODULUS)
+        if n > 1:
+            firsts = [clamp(signal.draw(100) + tone, 120), clamp(signal.draw(100) + tone, 120), firsts[2]]
+        plan.append(signal.emit(firsts, repeats))
+    return plan
+
+
+# ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
 
@@ -231,6 +426,7 @@ def backpressure():
         case.subframe(samples)
     case.settle()
     case.read_search()
+    table_sweep(case, 100, 0)
     return case
 
 
@@ -434,6 +630,8 @@ def contention_attempt(seed):
     values = [value for index, position, value in tie["passing"]]
     if len(values) != 2 or values[0] != values[1] or tie["streamed"][1] != 0:
         raise RuntimeError("contention: equal slotted completions expected")
+
+    winner_search(case, 300)
     return case
 
 
@@ -458,6 +656,8 @@ def wrap():
             raise RuntimeError("wrap: outer bin stays above -500 Hz")
         case.stop()
         case.write(ADDRESS_EVENTS, 0xFF)
+
+    table_sweep(case, 200, 2)
     return case
 
 
@@ -539,6 +739,25 @@ def regport():
     case.read_search()
     case.stop()
     case.read(ADDRESS_EVENTS)
+
+    # Both slots are free in subframe 2, after the entry of subframe 0 has
+    # passed its only level and before the next start candidate.
+    case.comment("slots free between start candidates")
+    case.write(ADDRESS_EVENTS, 0xFF)
+    case.configure(0x0001, 4, 0, [0, 0, 0, 0])
+    case.start()
+    for _ in range(3):
+        case.subframe([(60, -20), (-30, 90)])
+    case.settle()
+    case.read(ADDRESS_STATUS)
+    for entry in range(ENTRIES):
+        case.read(ADDRESS_ENTRY + entry)
+    if case.model.read(ADDRESS_STATUS) & 0xC:
+        raise RuntimeError("regport: a slot still open between start candidates")
+    case.stop()
+    case.write(ADDRESS_EVENTS, 0xFF)
+
+    table_sweep(case, 400, 1)
     return case
 
 
