@@ -367,7 +367,11 @@ the first RE of a subframe ends at once. ``STATUS.BUSY`` falls, and
 The same holds for a search ended by a framing error. The ``ENTRY``,
 ``DETECT``, ``FRAME``, ``SUBFRAME``, ``ESTIMATE`` and slot-open values of the
 ended search stay readable until the next ``START``. No
-RE is accepted while no search is active (``re_ready`` low).
+RE is accepted while no search is active (``re_ready`` low), with one
+exception: ``re_ready`` comes from a register, so an RE offered in the cycle
+after a search-ending ``re_eof`` can be taken into the intake's holding
+register. It is neither discarded nor checked then, and becomes the first RE
+of the next search.
 
 5. Clocks, resets and modes
 ===========================
