@@ -7,7 +7,7 @@ PYTHON     ?= python3
 BUILD      := build
 SIGNOFF    := signoff run signoff/rcb.toml
 
-.PHONY: all test ci cases model-check lint signoff-quick mutants clean
+.PHONY: all test cases model-check lint signoff-quick mutants clean
 
 all: test
 
@@ -52,11 +52,10 @@ signoff-quick:
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff-quick
 
 mutants:
-	$(SIGNOFF) --only mutants --out $(BUILD)/signoff-mutants
+	$(SIGNOFF) --only mutants --out $(BUILD)/signoff-mutants -j 8
 
-test: model-check signoff-quick mutants ci-flow
-
-ci: test
+test:
+	scripts/test.sh
 
 clean:
 	rm -rf $(BUILD)/bench $(BUILD)/signoff-quick $(BUILD)/signoff-mutants

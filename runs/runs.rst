@@ -1,0 +1,36 @@
+..
+   ==========================================================================
+   runs.rst : table of flow runs of level rcb
+   ==========================================================================
+
+=================
+Flow Runs of rcb
+=================
+
+Each row is one run of the flow on the RTL of the commit named. Timing is at
+the slow corner (1.08 V, 125 C) with the 5% derates and the specification's
+uncertainties, from the flow's own reports. Placement rows have ideal clocks,
+so their hold figures show the macro inputs before the clock tree. Area is
+the flow's design area (cells and macros).
+
+.. table:: Runs
+
+   =====  ======  ===================  ===========  ========  =======  =========  ========  =====  ===========  ===========================
+   BINS   Commit  Core (um)            Stage        WNS (ns)  TNS      Hold (ns)  Overflow  DRC    Area (um2)   Record
+   =====  ======  ===================  ===========  ========  =======  =========  ========  =====  ===========  ===========================
+   4      97cbe43 1,915 x 1,277        placement    +0.44     0        -0.60      n/a       n/a    1,483,244    2026-12-24-trial-place
+   4      a391842 2,046 x 1,364        placement    +0.55     0        -0.60      n/a       n/a    1,495,570    2026-12-24-trial-place
+   3      a391842 1,915 x 1,277        placement    +0.38     0        -0.60      n/a       n/a    1,220,000    2026-12-24-trial-place
+   3      40b7308 1,851 x 1,234        placement    +0.26     0        -0.60      n/a       n/a    1,219,951    2026-12-24-bins3-place
+   3      40b7308 1,851 x 1,234        clock tree   -0.48     -8.72    n/r        n/a       n/a    1,297,484    2026-12-24-bins3-place
+   3      40b7308 1,851 x 1,234        global route -0.05     -0.3     n/r        0         n/a    n/r          2026-12-24-bins3-place
+   =====  ======  ===================  ===========  ========  =======  =========  ========  =====  ===========  ===========================
+
+n/a: the stage has no such figure. n/r: not read from this run's reports.
+The clock-tree row is the stage report, which ORFS writes before the
+project's own post-tree repair, so it shows the slack before that repair.
+
+The BINS = 3 runs on the 1,851 x 1,234 um core were synthesized from the
+working tree of commit 40b7308 while the DETECT best-bin write of cdda4ec was
+being changed in ``rcb_screen``; that change alters no register outside the
+DETECT records.
