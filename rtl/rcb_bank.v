@@ -23,13 +23,13 @@ module rcb_bank (
     output reg  [1:0]  slot_read,
     output reg  [1:0]  slot_energy,
     output reg         mul_load,
-    output reg         mul_swap,
+    output reg  [1:0]  mul_swap,
     output reg         round_load_i,
-    output reg         round_load_q,
+    output reg  [1:0]  round_load_q,
     output reg         read_load,
     output reg         add_load,
     output reg         metric_load,
-    output reg         metric_swap,
+    output reg  [1:0]  metric_swap,
     output reg         square_load,
     output reg         energy_load,
     output reg         energy_clear,
@@ -112,32 +112,34 @@ module rcb_bank (
     // Lane stage enables
     // ------------------------------------------------------------------------
 
-    // stage[n] is high in the cycle after edge n
+    // stage[n] is high in the cycle after edge n. The selects and the rounding
+    // term reach lane multiplier and adder inputs, so each slot gets its own
+    // copy, held low while the slot is closed.
     reg [6:0] stage;
 
     always @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             stage        <= 7'd0;
             mul_load     <= 1'b0;
-            mul_swap     <= 1'b0;
+            mul_swap     <= 2'b00;
             round_load_i <= 1'b0;
-            round_load_q <= 1'b0;
+            round_load_q <= 2'b00;
             read_load    <= 1'b0;
             add_load     <= 1'b0;
             metric_load  <= 1'b0;
-            metric_swap  <= 1'b0;
+            metric_swap  <= 2'b00;
             square_load  <= 1'b0;
             energy_load  <= 1'b0;
         end else begin
             stage        <= {stage[5:0], bcast_valid};
             mul_load     <= bcast_valid | stage[0];
-            mul_swap     <= stage[0];
+            mul_swap     <= {2{stage[0]}} & slot_run;
             round_load_i <= stage[0];
-            round_load_q <= stage[1];
+            round_load_q <= {2{stage[1]}} & slot_run;
             read_load    <= stage[1];
             add_load     <= stage[2];
             metric_load  <= stage[3] | stage[4];
-            metric_swap  <= stage[4];
+            metric_swap  <= {2{stage[4]}} & slot_energy;
             square_load  <= stage[4] | stage[5];
             energy_load  <= stage[5] | stage[6] | coh_start;
         end

@@ -67,13 +67,13 @@ module rcb_bin #(
     wire [1:0]  slot_read;
     wire [1:0]  slot_energy;
     wire        mul_load;
-    wire        mul_swap;
+    wire [1:0]  mul_swap;
     wire        round_load_i;
-    wire        round_load_q;
+    wire [1:0]  round_load_q;
     wire        read_load;
     wire        add_load;
     wire        metric_load;
-    wire        metric_swap;
+    wire [1:0]  metric_swap;
     wire        square_load;
     wire        energy_load;
     wire        energy_clear;
@@ -128,13 +128,13 @@ module rcb_bin #(
         .cos          (cos0),
         .sin          (sin0),
         .mul_load     (mul_load),
-        .mul_swap     (mul_swap),
+        .mul_swap     (mul_swap[0]),
         .round_load_i (round_load_i),
-        .round_load_q (round_load_q),
+        .round_load_q (round_load_q[0]),
         .read_load    (read_load),
         .add_load     (add_load),
         .metric_load  (metric_load),
-        .metric_swap  (metric_swap),
+        .metric_swap  (metric_swap[0]),
         .square_load  (square_load),
         .energy_load  (energy_load),
         .energy_clear (energy_clear),
@@ -154,13 +154,13 @@ module rcb_bin #(
         .cos          (cos1),
         .sin          (sin1),
         .mul_load     (mul_load),
-        .mul_swap     (mul_swap),
+        .mul_swap     (mul_swap[1]),
         .round_load_i (round_load_i),
-        .round_load_q (round_load_q),
+        .round_load_q (round_load_q[1]),
         .read_load    (read_load),
         .add_load     (add_load),
         .metric_load  (metric_load),
-        .metric_swap  (metric_swap),
+        .metric_swap  (metric_swap[1]),
         .square_load  (square_load),
         .energy_load  (energy_load),
         .energy_clear (energy_clear),
