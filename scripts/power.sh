@@ -57,13 +57,10 @@ parallel() {
 
 results=build/rcb/results/ihp-sg13g2/rcb/base
 odb=${POWER_ODB:-}
+# The newest stage is taken, since a rerun of placement leaves the clock
+# tree and routing of the previous design behind.
 if [ -z "$odb" ]; then
-    for stage in 6_final 5_route 4_cts 3_place; do
-        if [ -f "$results/$stage.odb" ]; then
-            odb=$results/$stage.odb
-            break
-        fi
-    done
+    odb=$(ls -t "$results"/{6_final,5_route,4_cts,3_place}.odb 2> /dev/null | head -n 1 || true)
 fi
 [ -n "$odb" ] || fail "no placed database under $results"
 [ -f "$odb" ] || fail "database $odb not found"
