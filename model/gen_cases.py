@@ -387,10 +387,15 @@ def replay_case(name, start_period):
 
 
 def workload():
-    case = replay_case("workload", 4)
+    # A start candidate every subframe keeps both slots open in every pass
+    # after subframe 0, which is the full load of the power targets.
+    case = replay_case("workload", 1)
     doubles = [record["n"] for record in case.model.log if len(record["passing"]) > 1]
     if len(doubles) < 2 or case.model.read(ADDRESS_STATUS) & 0xC != 0xC:
         raise RuntimeError("workload: two slots and double completions expected")
+    for record in case.model.log[1:]:
+        if record["slot_open"] != 3:
+            raise RuntimeError("workload: a pass after subframe 0 with a slot closed")
     return case
 
 

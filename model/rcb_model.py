@@ -502,6 +502,7 @@ class RcbModel:
         for slot in range(SLOTS):
             if self.slot_owner[slot] is not None:
                 self.slot_view |= 1 << slot
+        record["slot_open"] = self.slot_view
         for index, entry in enumerate(self.entries):
             if entry is not None:
                 self.entry_view[index] = entry.register()
