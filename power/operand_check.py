@@ -128,7 +128,7 @@ def write_top(rows, path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("table")
     parser.add_argument("bins", type=int)
     parser.add_argument("top")

@@ -10,6 +10,7 @@ out=${POWER_OUT:-build/power}
 runs="workload idle onestart"
 jobs=3
 
+rm -rf "$out/logs"
 mkdir -p "$out/logs"
 rm -f "$out/report.txt" "$out/summary.txt" "$out/inputs.txt"
 
@@ -56,9 +57,9 @@ parallel() {
 # ----------------------------------------------------------------------------
 
 results=build/rcb/results/ihp-sg13g2/rcb/base
-odb=${POWER_ODB:-}
 # The newest stage is taken, since a rerun of placement leaves the clock
 # tree and routing of the previous design behind.
+odb=${POWER_ODB:-}
 if [ -z "$odb" ]; then
     odb=$(ls -t "$results"/{6_final,5_route,4_cts,3_place}.odb 2> /dev/null | head -n 1 || true)
 fi
@@ -80,7 +81,7 @@ for file in "$sdc" "$rc" "$operands" design.json; do
 done
 
 design_field() {
-    python3 -c "import json, sys; d = json.load(open('design.json')); print($1)"
+    python3 -c "import json; d = json.load(open('design.json')); print($1)"
 }
 rtl_files=${POWER_RTL:-$(design_field "' '.join(d['files'])")}
 bench_files=$(design_field "' '.join(d['bench']['files'])")
