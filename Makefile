@@ -7,7 +7,7 @@ PYTHON     ?= python3
 BUILD      := build
 SIGNOFF    := signoff run signoff/rcb.toml
 
-.PHONY: all test cases model-check lint signoff-quick mutants clean
+.PHONY: all test layout-image cases model-check lint signoff-quick mutants clean
 
 all: test
 
@@ -56,6 +56,9 @@ mutants:
 
 test:
 	scripts/test.sh
+
+layout-image:
+	scripts/layout_image.sh
 
 clean:
 	rm -rf $(BUILD)/bench $(BUILD)/signoff-quick $(BUILD)/signoff-mutants

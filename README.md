@@ -14,7 +14,7 @@ two-port SRAM holds the previous subframe. The specification is
 
 ![Placed layout at BINS = 3](doc/images/rcb_placed.png)
 
-The picture shows the placed design of run `2026-12-24-bins3-place`: banks 0
+The picture (`make layout-image`) shows the placed design of commit 6542e59: banks 0
 and 1 along the north edge, bank 2 on the south edge, the RE buffer at the
 west end of the channel, and the standard cells (green) in the channel.
 
@@ -31,13 +31,13 @@ that gave each.
 | Throughput, 432-RE subframes | at most 1,400 cycles | 1,313 cycles | bench run `workload`, `signoff run --only bench`, commit 2e43327 |
 | Update, last RE to first rotated RE | at most 28 cycles | 24 cycles | sequencer schedule in simulation, commit 34cabad |
 | Size | about 31,000 cells | 42,379 logic cells at BINS = 3 (50,496 at 4) | trial synthesis, `runs/2026-12-24-trial-place.rst` |
-| Core clock, slow corner, placed | WNS no worse than -0.43 ns | +0.26 ns, TNS 0 (ideal clocks) | `runs/2026-12-24-bins3-place.rst`, commit 40b7308 |
+| Core clock, slow corner, placed | WNS no worse than -0.43 ns | +0.59 ns, TNS 0 (ideal clocks) | `runs/2026-12-24-power-trial.rst`, commit 6542e59 |
 | Core clock, slow corner, global route | met at sign-off | -0.05 ns after repair, no overflow | `runs/2026-12-24-bins3-place.rst` |
-| Utilization | 56% | 53% placed, 57% after the clock tree | `runs/2026-12-24-bins3-place.rst` |
-| Idle power | at most 15% of full load | 7.1% (0.674 of 9.553 mW) | `make power` on the trial placement, commit 3935e6a |
-| One-start power | at most 65% of full load | 75.9% (7.254 mW), **missed** | `make power` on the trial placement, commit 3935e6a |
-| Flops behind clock gates | at least 90% | 98.4% (4,334 of 4,404) | `make power` on the trial placement, commit 3935e6a |
-| Idle operands | none toggling | slot-1 lane adder operands toggle, **missed** | `make power` on the trial placement, commit 3935e6a |
+| Utilization | 56% | 54% placed (commit 6542e59), 57% after the clock tree (40b7308) | `runs/2026-12-24-power-trial.rst`, `runs/2026-12-24-bins3-place.rst` |
+| Idle power | at most 15% of full load | 6.4% (0.674 of 10.574 mW) | `make power`, placement of commit 6542e59, `runs/2026-12-24-power-trial.rst` |
+| One-start power | at most 65% of full load | 65.5% (6.924 mW), **missed** by half a point | `make power`, placement of commit 6542e59, `runs/2026-12-24-power-trial.rst` |
+| Flops behind clock gates | at least 90% | 98.4% (4,352 of 4,422) | `make power`, placement of commit 6542e59 |
+| Idle operands | none toggling | none in the three runs (RTL) | `make power`, commit 6542e59 |
 | Mutants | 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | `signoff run --only mutants`, commit 2e43327 |
 | Scan | 8 chains within one flop | 551 x 4, 550 x 4, one lockup latch | floorplan and scan check on the placed design |
 | Setup and hold in both modes, IR drop 3%, DRC, LVS, antennas | pass at sign-off | not run | open |
