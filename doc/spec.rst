@@ -295,6 +295,29 @@ from the buffer.
    Total                                           1,344 at most
    ==============================================  ============
 
+The update is built as the registered steps below, counted from the edge
+that accepts the last RE (edge a).
+
+.. table:: Update schedule
+
+   ==========================================================  ========
+   Step                                                        Edge
+   ==========================================================  ========
+   Last RE and its predecessor captured by the differential    a+2
+   D(n) complete, screen update starts                         a+4
+   Sums updated, scores of the four entries one per cycle,     a+16
+   CORDIC of each entry at one iteration per cycle, winner's
+   last two iterations, estimate and slots loaded
+   Phase step starts                                           a+17
+   Coherent pass starts (energies cleared)                     a+18
+   First RE broadcast to the lanes                             a+21
+   First rotated RE registered in a lane                       a+24
+   ==========================================================  ========
+
+Two CORDIC iterations in one cycle do not fit the period at the slow corner,
+so each entry vectors its own running sum, one iteration per cycle, while the
+scores are formed.
+
 The budget is met against 1,400 cycles per subframe, so buffered subframes
 replay at about 115e6 / 1,344 / 1,000 = 86 times real time.
 
