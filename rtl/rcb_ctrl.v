@@ -42,7 +42,8 @@ module rcb_ctrl (
     output reg         phase_start,
     output reg         coh_start,
     output reg         bcast_valid,
-    output reg  [15:0] bcast_re,
+    output reg  [15:0] bcast_re0,
+    output reg  [15:0] bcast_re1,
     output reg  [8:0]  bcast_addr,
     output reg         bcast_last,
     output wire [1:0]  energy_slot_en,
@@ -321,14 +322,24 @@ module rcb_ctrl (
         end
     end
 
-    wire bcast_clk;
+    wire bcast_clk0;
+    wire bcast_clk1;
     wire address_clk;
 
-    rcb_clock_gate u_bcast_gate (
+    // One RE register per slot keeps the toggles off a closed slot's lanes.
+    // slot_open is stable from the screen update until after the pass.
+    rcb_clock_gate u_bcast_gate0 (
         .clk         (clk),
-        .enable      (load),
+        .enable      (load & slot_open[0]),
         .test_enable (scan_en),
-        .gated_clk   (bcast_clk)
+        .gated_clk   (bcast_clk0)
+    );
+
+    rcb_clock_gate u_bcast_gate1 (
+        .clk         (clk),
+        .enable      (load & slot_open[1]),
+        .test_enable (scan_en),
+        .gated_clk   (bcast_clk1)
     );
 
     rcb_clock_gate u_address_gate (
@@ -338,8 +349,12 @@ module rcb_ctrl (
         .gated_clk   (address_clk)
     );
 
-    always @(posedge bcast_clk) begin
-        bcast_re <= read_data;
+    always @(posedge bcast_clk0) begin
+        bcast_re0 <= read_data;
+    end
+
+    always @(posedge bcast_clk1) begin
+        bcast_re1 <= read_data;
     end
 
     // starts one below 0 so that the first load gives RE 0

@@ -247,7 +247,8 @@ module rcb_top #(
     wire        phase_start;
     wire        coh_start;
     wire        bcast_valid;
-    wire [15:0] bcast_re;
+    wire [15:0] bcast_re0;
+    wire [15:0] bcast_re1;
     wire [8:0]  bcast_addr;
     wire        bcast_last;
     wire [1:0]  energy_slot_en;
@@ -298,7 +299,8 @@ module rcb_top #(
         .phase_start    (phase_start),
         .coh_start      (coh_start),
         .bcast_valid    (bcast_valid),
-        .bcast_re       (bcast_re),
+        .bcast_re0      (bcast_re0),
+        .bcast_re1      (bcast_re1),
         .bcast_addr     (bcast_addr),
         .bcast_last     (bcast_last),
         .energy_slot_en (energy_slot_en),
@@ -403,7 +405,8 @@ module rcb_top #(
                 .energy_slot_en (energy_slot_en),
                 .coh_start      (coh_start),
                 .bcast_valid    (bcast_valid),
-                .bcast_re       (bcast_re),
+                .bcast_re0      (bcast_re0),
+                .bcast_re1      (bcast_re1),
                 .bcast_addr     (bcast_addr),
                 .bcast_last     (bcast_last),
                 .stream_select  (stream_bank_select[b]),
