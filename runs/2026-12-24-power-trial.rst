@@ -42,30 +42,35 @@ specification defines.
    Shared lane controls, old workload         9.553 mW    0.674 mW   7.254 mW     75.9%
    Shared lane controls, full-load workload   10.595 mW   0.674 mW   7.264 mW     68.6%
    Per-slot lane controls (6542e59)           10.574 mW   0.674 mW   6.924 mW     65.5%
+   Per-slot broadcast and strobes (0269cc9)   10.646 mW   0.676 mW   6.852 mW     64.4%
    =========================================  ==========  =========  ===========  =======
 
-The last row, from the placement of commit 6542e59 (``build/rcb-a2``,
-worst setup slack +0.59 ns, 54% utilization), reads::
+The third row, from the placement of commit 6542e59 (``build/rcb-a2``,
+worst setup slack +0.59 ns, 54% utilization), still missed by half a point:
+the closed slot's lanes saw the shared broadcast RE on their operand
+registers' inputs and the shared leaf-gate strobes on their gates' enables.
+Commit 0269cc9 gives each slot its own broadcast register, loaded only while
+the slot is open, and holds the closed slot's lane strobes low. Its placement
+(``build/rcb-a3``, worst setup slack +0.62 ns, TNS 0, 54% utilization)
+reads::
 
-   workload  10.574 mW
-   idle      0.674 mW  6.4% of workload (limit 15%)
-   onestart  6.924 mW  65.5% of workload (limit 65%)
-   gated     4352 of 4422 flops, 98.4% (limit 90%)
+   workload  10.646 mW
+   idle      0.676 mW  6.3% of workload (limit 15%)
+   onestart  6.852 mW  64.4% of workload (limit 65%)
+   gated     4368 of 4438 flops, 98.4% (limit 90%)
    operands  0 idle toggles, 0 operands not exercised
+   POWER PASS
 
-By unit, the slot-1 lanes fell from 0.411 mW to 0.085 mW in the one-start
+By unit, the slot-1 lanes fell from 0.411 mW to 0.016 mW in the one-start
 run. The shared units take most of what is left: bank ports 1.17 mW,
-differential unit 0.75 mW, output unit 0.28 mW and sequencer 0.31 mW, about
-a third of the full load where the plan's budget allowed a fifth.
+differential unit 0.76 mW, sequencer 0.29 mW and output unit 0.28 mW.
 
 3. Open
 =======
 
-The one-start ratio misses 65% by half a point. The closed slot's lanes
-still see the shared broadcast RE on their operand registers' inputs and the
-shared leaf-gate strobes on their gates' enables; a broadcast register per
-slot and per-slot leaf enables remove both. The bank ports' address and
-stage registers are replicated in every bank and clocked in every pass, which
-is the next lever. The estimate has no clock tree and no extracted
-parasitics, and each run is averaged over its whole length, register set-up
-included.
+The one-start ratio passes by 0.6 points only. The estimate has no clock
+tree and no extracted parasitics, and each run is averaged over its whole
+length, register set-up included, so the margin must be confirmed after the
+tree. The bank ports' address and stage registers are replicated in every
+bank and clocked in every pass, which is the next lever if the margin is
+lost.

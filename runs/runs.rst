@@ -25,6 +25,7 @@ the flow's design area (cells and macros).
    3      40b7308 1,851 x 1,234        clock tree   -0.48     -8.72    n/r        n/a       n/a    1,297,484    2026-12-24-bins3-place
    3      40b7308 1,851 x 1,234        global route -0.05     -0.3     n/r        0         n/a    n/r          2026-12-24-bins3-place
    3      6542e59 1,851 x 1,234        placement    +0.59     0        n/r        n/a       n/a    1,221,308    2026-12-24-power-trial
+   3      0269cc9 1,851 x 1,234        placement    +0.62     0        n/r        n/a       n/a    1,223,560    2026-12-24-power-trial
    =====  ======  ===================  ===========  ========  =======  =========  ========  =====  ===========  ===========================
 
 n/a: the stage has no such figure. n/r: not read from this run's reports.

@@ -14,7 +14,7 @@ two-port SRAM holds the previous subframe. The specification is
 
 ![Placed layout at BINS = 3](doc/images/rcb_placed.png)
 
-The picture (`make layout-image`) shows the placed design of commit 6542e59: banks 0
+The picture (`make layout-image`) shows the placed design of commit 0269cc9: banks 0
 and 1 along the north edge, bank 2 on the south edge, the RE buffer at the
 west end of the channel, and the standard cells (green) in the channel.
 
@@ -28,17 +28,17 @@ that gave each.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput, 432-RE subframes | at most 1,400 cycles | 1,313 cycles | bench run `workload`, `signoff run --only bench`, commit 2e43327 |
+| Throughput, 432-RE subframes | at most 1,400 cycles | 1,313 cycles | bench run `workload`, `signoff run --only bench`, commit 0269cc9 |
 | Update, last RE to first rotated RE | at most 28 cycles | 24 cycles | sequencer schedule in simulation, commit 34cabad |
 | Size | about 31,000 cells | 42,379 logic cells at BINS = 3 (50,496 at 4) | trial synthesis, `runs/2026-12-24-trial-place.rst` |
-| Core clock, slow corner, placed | WNS no worse than -0.43 ns | +0.59 ns, TNS 0 (ideal clocks) | `runs/2026-12-24-power-trial.rst`, commit 6542e59 |
+| Core clock, slow corner, placed | WNS no worse than -0.43 ns | +0.62 ns, TNS 0 (ideal clocks) | `runs/2026-12-24-power-trial.rst`, commit 0269cc9 |
 | Core clock, slow corner, global route | met at sign-off | -0.05 ns after repair, no overflow | `runs/2026-12-24-bins3-place.rst` |
-| Utilization | 56% | 54% placed (commit 6542e59), 57% after the clock tree (40b7308) | `runs/2026-12-24-power-trial.rst`, `runs/2026-12-24-bins3-place.rst` |
-| Idle power | at most 15% of full load | 6.4% (0.674 of 10.574 mW) | `make power`, placement of commit 6542e59, `runs/2026-12-24-power-trial.rst` |
-| One-start power | at most 65% of full load | 65.5% (6.924 mW), **missed** by half a point | `make power`, placement of commit 6542e59, `runs/2026-12-24-power-trial.rst` |
-| Flops behind clock gates | at least 90% | 98.4% (4,352 of 4,422) | `make power`, placement of commit 6542e59 |
-| Idle operands | none toggling | none in the three runs (RTL) | `make power`, commit 6542e59 |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | `signoff run --only mutants`, commit 2e43327 |
+| Utilization | 56% | 54% placed (commit 0269cc9), 57% after the clock tree (40b7308) | `runs/2026-12-24-power-trial.rst`, `runs/2026-12-24-bins3-place.rst` |
+| Idle power | at most 15% of full load | 6.3% (0.676 of 10.646 mW) | `make power`, placement of commit 0269cc9, `runs/2026-12-24-power-trial.rst` |
+| One-start power | at most 65% of full load | 64.4% (6.852 mW), estimate before the clock tree | `make power`, placement of commit 0269cc9, `runs/2026-12-24-power-trial.rst` |
+| Flops behind clock gates | at least 90% | 98.4% (4,368 of 4,438) | `make power`, placement of commit 0269cc9 |
+| Idle operands | none toggling | none in the three runs (RTL) | `make power`, commit 0269cc9 |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | `signoff run --only mutants`, commit 0269cc9 |
 | Scan | 8 chains within one flop | 551 x 4, 550 x 4, one lockup latch | floorplan and scan check on the placed design |
 | Setup and hold in both modes, IR drop 3%, DRC, LVS, antennas | pass at sign-off | not run | open |
 
@@ -46,11 +46,16 @@ Closed: the specification and review table, the bit-exact reference model
 and its cases, the RTL of every unit at full size, the self-checking
 testbench (twelve runs, 3 s), mutants in CI, the constraints of both modes,
 the floorplan, power grid, pin and scan scripts, placement within the timing
-target, and the CI checks of the placed design.
+target, the power estimate within both ratios, and the CI checks of the
+placed design.
 
-Open: the clock tree with the macros clocked early, routing, GDS, the full
-sign-off run in both modes, coverage, and the items listed in
-`signoff/pending`.
+Open: the clock tree with the macros clocked early against the registers at
+their pins, routing, antennas, GDS, the full sign-off run in both modes,
+coverage, the scan shift simulation, hold in the shift mode, and the
+one-start power margin (0.6 points before the clock tree). A trial of the
+stock clock tree and of global routing on an earlier commit is recorded in
+`runs/2026-12-24-bins3-place.rst`. `signoff/pending` lists what the
+specification's limits themselves get wrong.
 
 ## Using the repository
 
