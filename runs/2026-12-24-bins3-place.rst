@@ -51,7 +51,18 @@ and the repair at global route left -0.05 ns on a screen CORDIC register::
    Global route overflow           n/r               0
    ==============================  ================  ================
 
-3. Open
+3. Check of the CI constraint check
+===================================
+
+The constraint session of ``scripts/ci_flow.sh`` was run on the placed
+database of commit 0269cc9 with a damaged copy of the functional SDC: the
+output delays of the combined output removed, and a false path from a pin
+that does not exist added. It reported both, which the script fails on::
+
+   [WARNING STA-0363] pin 'u_no_such_unit/q_reg/Q' not found.
+   FINDING unconstrained_endpoints 35
+
+4. Open
 =======
 
 The tree is the stock one: the macros are not yet clocked early against the
