@@ -7,7 +7,7 @@ PYTHON     ?= python3
 BUILD      := build
 SIGNOFF    := signoff run signoff/rcb.toml
 
-.PHONY: all test layout-image cases model-check lint signoff-quick mutants clean
+.PHONY: all test signoff layout-image cases model-check lint signoff-quick mutants clean
 
 all: test
 
@@ -43,6 +43,9 @@ lint:
 include tb/bench.mk
 include flow/flow.mk
 include power/power.mk
+-include tb/gatesim.mk
+-include flow/measure.mk
+-include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off groups run in CI
@@ -56,6 +59,11 @@ mutants:
 
 test:
 	scripts/test.sh
+
+# The level from a clean checkout to GDS, signoff in both modes and the
+# project's own checks on the final layout.
+signoff:
+	scripts/signoff.sh
 
 layout-image:
 	scripts/layout_image.sh

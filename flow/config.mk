@@ -4,6 +4,7 @@
 
 RCB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 RCB_FLOW := $(RCB_ROOT)/flow
+export RCB_FLOW
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS   := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
 
@@ -91,4 +92,19 @@ export SETUP_SLACK_MARGIN             = 0.0
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(RCB_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(RCB_FLOW)/post_cts.tcl
+# The SRAMs are clocked this much (ns, slow corner) before the registers'
+# mean arrival: macro_clock.tcl taps the trunk for it.
+export RCB_MACRO_LEAD         ?= 1.2
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Antenna repair at global route ran for over 25 minutes without an end in
+# the trial; the diodes are placed after detailed routing instead.
+export SKIP_ANTENNA_REPAIR          = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# Fill without decap cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

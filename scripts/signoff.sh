@@ -1,0 +1,59 @@
+#!/bin/bash
+# ============================================================================
+# signoff.sh : the level from a clean checkout to GDS, then every check
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+logs=build/signoff-steps
+mkdir -p "$logs"
+summary=$logs/summary.txt
+: > "$summary"
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local start
+    start=$(date +%s)
+    if "$@" > "$logs/$name.log" 2>&1; then
+        result=PASS
+    else
+        result=FAIL
+        failed=$((failed + 1))
+    fi
+    printf '%-16s %s  %5d s\n' "$name" "$result" "$(( $(date +%s) - start ))" | tee -a "$summary"
+    grep -E "SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)|^(FAIL|OPEN)  " "$logs/$name.log" | tail -40 | tee -a "$summary"
+    [ "$result" = PASS ]
+}
+
+# ----------------------------------------------------------------------------
+# Flow to GDS
+# ----------------------------------------------------------------------------
+
+step flow-route make --no-print-directory route || { echo "the flow stopped"; exit 1; }
+step flow-eco    make --no-print-directory eco || { echo "the ECO stage stopped"; exit 1; }
+step flow-finish make --no-print-directory finish || { echo "the final stage stopped"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Sign-off, both modes, every check
+# ----------------------------------------------------------------------------
+
+step signoff signoff run signoff/rcb.toml
+
+# ----------------------------------------------------------------------------
+# Own checks on the final layout
+# ----------------------------------------------------------------------------
+
+step scan-sim       make --no-print-directory scan-sim
+step xcheck         make --no-print-directory xcheck
+step xcheck-rtl     make --no-print-directory xcheck-rtl
+step floorplan-scan make --no-print-directory check-floorplan CHECK_STAGE=6_final
+step gds-layers     make --no-print-directory gds-layers
+step clock-report   make --no-print-directory clock-report
+step power-final    make --no-print-directory power-final
+step layout-image   make --no-print-directory layout-image
+step handoff        make --no-print-directory handoff
+
+echo "$failed failed" | tee -a "$summary"
+[ "$failed" -eq 0 ]
