@@ -79,3 +79,105 @@ coherent pass that owes a stream ends.
    regport             Register map, write-1-clear, writes during a search, back-to-back
                        requests
    ==================  =====================================================================
+
+4. Gate-level checks
+====================
+
+Two Icarus simulations check the netlist that the flow writes, by default
+``6_final.v`` and ``scan_chains.tsv`` of the flow's results folder. Other
+files are given with ``NETLIST`` and ``SCAN_CHAINS``. The cell and SRAM
+models are read from the PDK. The kit's flop models have no delay, and in
+Icarus a flop behind a deeper clock branch then samples the new value of a
+flop behind a shallower one. The netlist is therefore simulated with every
+``sg13g2_sdfrbpq`` renamed to a wrapper in ``tb/scan/`` that delays Q by
+0.1 ns. Without it, the chains of the netlist with its clock tree shift as
+if they were 501 to 551 flops long.
+
+Each check exits with 0 when it passes, 1 when it finds a fault, and 2 when
+it cannot run (a missing file, a simulator error or a time-out).
+
+.. table:: Gate-level targets
+
+   ==============  =========================================  =============
+   Target          Checks                                     Run time
+   ==============  =========================================  =============
+   scan-sim        Shift through every chain of ``NETLIST``   40 to 65 s
+   xcheck          Reset check of ``NETLIST``                 10 to 16 s
+   xcheck-rtl      Reset check of the RTL of design.json      1 to 3 s
+   ==============  =========================================  =============
+
+4.1 Scan shift simulation
+-------------------------
+
+``tb/scan/scan_sim.py`` holds ``scan_mode`` and ``scan_en`` at 1 and both
+resets inactive, and drives ``clk`` and ``reg_clk`` from one 40 ns clock. Each
+scan input receives 32 bits of 0011 repeated, followed by alternating runs of
+one to eight equal bits whose lengths come from a 31-bit LFSR seeded per
+chain. The runs continue for the longest chain plus 32 bits, and the
+shift goes on for as long again, so that every bit leaves the chains.
+
+A chain passes when exactly one delay maps its scan input onto its scan
+output in every cycle, that delay equals the number of flops that the chain
+file gives it, and in each of the last 64 cycles every flop holds the bit of
+its position in the chain file. The lockup latch of chain 7 adds no stage. A
+stuck or inverted cell leaves no delay that matches, a dropped or doubled
+flop shows as a delay one short or one long, and a wrong chain file shows as
+flops out of order.
+
+4.2 Four-state reset check
+--------------------------
+
+``tb/xcheck/xcheck.py`` runs ``tb/xcheck/xcheck_tb.sv`` as a four-state
+simulation in which every flop and memory starts unknown. Both clocks run at their functional
+periods on the unknown state for three ``reg_clk`` cycles. ``rst_n`` and
+``reg_rst_n`` are then asserted together for 200 ns, the specification's
+minimum, and released. From the release on, the control outputs are checked
+at the falling edge of every cycle of both clocks through 40 idle ``clk``
+cycles, a write of 0xA5 to ``IRQ_ENABLE`` and a read of it through the
+four-phase handshake, and 40 further idle cycles. ``scan_mode``, ``scan_en``
+and the other inputs are held at 0, except ``cmb_ready``, which is held at 1.
+
+The outputs are checked as listed below.
+
+.. table:: Outputs of the reset check
+
+   ====================  ==============================================================
+   Output                Check
+   ====================  ==============================================================
+   re_ready              Known in every cycle
+   cmb_valid             Known in every cycle
+   cmb_sof, cmb_eof      Known in every cycle
+   reg_ack               Known in every cycle
+   reg_irq               Known in every cycle
+   scan_out[7:0]         Known in every cycle. In functional mode each shows the last
+                         flop of its chain
+   reg_rdata             Known and equal to 0xA5 while reg_ack is high after the read.
+                         It is held read data without a reset (section 5 of the
+                         specification), so it is unknown until a read
+   cmb_data              Not checked. It is bank data, valid only with cmb_valid, and
+                         the banks have no reset
+   ====================  ==============================================================
+
+4.3 Results
+-----------
+
+The results below were the same on the placed netlist and on the netlist
+after global routing, which adds the clock tree and hold buffers.
+
+.. table:: Gate-level results
+
+   ==============  ======  ==================================================================
+   Target          Result  Finding
+   ==============  ======  ==================================================================
+   scan-sim        PASS    Chains 0 to 5 of 555 flops and chains 6 and 7 of 554, all in order
+   xcheck          FAIL    scan_out[7:0] unknown after reset, since every chain ends on a
+                           flop without a reset. The other control outputs are known
+   xcheck-rtl      PASS    The RTL ties scan_out low
+   ==============  ======  ==================================================================
+
+Each check was seen to fail on a bad input. The shift simulation found 554
+flops in chain 3 of a netlist copy in which one flop was bypassed, found no
+delay for chain 5 with an inverter in its path or for chain 1 with a scan
+input tied low, and found chain 2 out of order from position 10 in a chain
+file with two neighbours swapped. The reset check on a copy of the RTL in
+which ``re_ready`` resets to X reported ``re_ready`` unknown in every check.
