@@ -491,29 +491,54 @@ at least 90% of flops behind clock gates.
 8. Floorplan
 ============
 
-.. table:: Area plan at BINS = 4
+The outline is frozen at ``BINS`` = 3 with the RTL. It is derived from the
+cell and macro area measured on the global-routed database of run f1
+(see the run table of the repository), after scan insertion, the clock tree and timing repair. The
+table below gives the derivation.
+
+.. table:: Outline at BINS = 3
 
    ====================================================  ==============
-   Item                                                  Area (um2)
+   Item                                                  Value
    ====================================================  ==============
-   Four banks, 784.48 x 191.34 um each                   600,410
-   RE buffer, 402.61 x 219.77 um                         88,480
-   Standard cells, 31,000 at about 19 um2, plus 15%      680,000
-   Total                                                 1,369,000
-   Core at 56% utilization                               2,444,000
+   Three banks, 784.48 x 191.34 um each                  450,307 um2
+   RE buffer, 402.61 x 219.77 um                         88,482 um2
+   Standard cells, 51,076 (4,030 of them buffers)        762,834 um2
+   Total                                                 1,301,622 um2
+   Core at 56% utilization                               2,324,325 um2
+   Core at 1.5:1, 329 rows of 3.78 um                    1,867.20 x 1,243.62 um
+   Utilization of that core                              56.1%
+   Die, 10 um margin on each side                        1,887.20 x 1,263.62 um
    ====================================================  ==============
 
-A core of 1,915 x 1,277 um (1.5:1) gives that area, and the die adds 10 um on
-each side. Banks 0 and 1 stand against the north core edge in R0 with their
-pins facing south, banks 2 and 3 against the south edge in MX with their pins
-facing north, and all four against the east edge, with a 160 um window
-between banks 2 and 3. The RE buffer stands at the west end of the channel in
-R0. The screen, sequencer and phasor generators sit in the west and centre of
-the channel, the lanes of bins 0 and 2 in its west half and those of bins 1
-and 3 in its east half, and the output unit at its east end. Macros carry a
-15 um halo, the gaps between them hard placement blockages and the channel
-mouths soft ones, with the pin windows exempt.
+The width is a multiple of the 0.48 um site and the height a whole number of
+rows, so the core holds 2,322,086 um2. The remaining growth after global
+routing, from antenna diodes and the last repairs, is under 0.5% of the cell
+area.
+
+The banks stand in two rows that face a central channel with their pin
+edges, in two columns against the east core edge. Banks 0 and 1 stand against
+the north edge in R0, pins facing south. Bank 2 stands against the south edge
+in MX, pins facing north, in the west column. The space east of bank 2 is the
+south pin window, which holds the register port and the clock entry. The RE
+buffer stands against the west edge at the west end of the channel in R0,
+pins facing south. The screen, sequencer and phasor generators sit in the
+west and centre of the channel, the lanes near their own bank, and the output
+unit at the east end. Macros carry a 15 um halo, the gap between the north
+banks a hard placement blockage and the channel mouths soft ones, with the
+pin windows exempt. Cells along each bank's pin edge are held to half density
+to leave room for hold buffers on the macro inputs.
 
 Signals use Metal1 to Metal5 and TopMetal1. The supply grid has Metal1
 followpins, vertical TopMetal1 straps that are also the supply pins, and
 Metal5 straps over each macro. No shape of the block is on TopMetal2.
+
+9. RTL freeze
+=============
+
+The RTL is frozen at ``BINS`` = 3 as it stands in commit 0269cc9, with the
+outline of section 8. Scan insertion, the scan output gating and the clock
+tree belong to the flow and are not RTL changes. A later RTL change needs a
+reason from a report, a review finding or a failing test, and is named in
+the run record that follows it. The outline is derived again only when the
+measured cell area moves by more than 2%.

@@ -51,10 +51,10 @@ export ABC_AREA                = 1
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core outline in um at BINS = 3, from the area plan of the specification,
-# section 8, recomputed from the trial placement.
-CORE_WIDTH  ?= 1851
-CORE_HEIGHT ?= 1234
+# Frozen core outline in um at BINS = 3: the measured cell and macro area
+# at 56% and 1.5:1, derived in the specification, section 8.
+CORE_WIDTH  ?= 1867.2
+CORE_HEIGHT ?= 1243.62
 DIE_MARGIN  ?= 10
 
 export DIE_AREA  := 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(DIE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(DIE_MARGIN)" | bc)

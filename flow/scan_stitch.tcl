@@ -215,6 +215,11 @@ proc link {net inst} {
 
 set lockup_master [$db findMaster sg13g2_dllrq_1]
 set tie_master    [$db findMaster sg13g2_tiehi]
+set and_master    [$db findMaster sg13g2_and2_1]
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+if {$scan_mode_net eq "NULL"} {
+    utl::error FLW 916 "scan_mode has no net"
+}
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set scan_in [$block findBTerm [format {scan_in[%d]} $chain]]
@@ -257,10 +262,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set order($chain) [concat $order($chain) [list $lockup] $register_order]
     }
 
-    # The RTL ties scan_out low. The tie and its net go once the port is
-    # moved to the chain's last flop.
+    # The chain's last flop has no reset, so scan_out passes an AND with
+    # scan_mode. Outside test the port then stays low after reset, as the
+    # RTL's tie does. The tie and its net go once the port is moved.
+    set last [lindex $order($chain) end]
+    set gate [odb::dbInst_create $block $and_master [format {scan_out_gate_%d} $chain]]
+    set gated_net [odb::dbNet_create $block [format {scan_out_gated_%d} $chain]]
+    lassign [centre $last] x y
+    $gate setLocation $x $y
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_mode_net
+    [$gate findITerm X] connect $gated_net
     set tie_net [$scan_out getNet]
-    $scan_out connect $net
+    $scan_out connect $gated_net
     if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
         set loads 0
         foreach iterm [$tie_net getITerms] {
