@@ -1,0 +1,106 @@
+# ============================================================================
+# handoff.mk : views of the routed block for chip integration
+# ============================================================================
+
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_TOP     := rcb_top
+HANDOFF_WORK     = $(FLOW_WORK)/results/ihp-sg13g2/rcb
+HANDOFF_FINAL    = $(FLOW_RESULTS)/6_final
+HANDOFF_SPEF     = $(HANDOFF_WORK)/handoff-rc/rcb_typ.spef
+
+.PHONY: handoff handoff-clean
+.PRECIOUS: $(HANDOFF_WORK)/handoff-%/check.figures
+
+handoff: $(HANDOFF)/MANIFEST
+
+handoff-clean:
+	rm -rf $(HANDOFF) $(addprefix $(HANDOFF_WORK)/handoff-,$(HANDOFF_CORNERS) rc shift)
+
+# ----------------------------------------------------------------------------
+# Final layout
+# ----------------------------------------------------------------------------
+
+$(HANDOFF_FINAL).odb $(HANDOFF_FINAL).gds $(HANDOFF_FINAL).v $(HANDOFF_FINAL).sdc:
+	@echo "handoff: $@ is missing, the flow has not reached its final stage (make finish)" >&2
+	@exit 1
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The platform ships nominal extraction rules only, so one file serves
+# every corner.
+$(HANDOFF_SPEF): $(HANDOFF_FINAL).odb scripts/handoff_spef.tcl scripts/handoff_ports.tcl
+	$(ORFS) FLOW_VARIANT=handoff-rc run RUN_SCRIPT=$(CURDIR)/scripts/handoff_spef.tcl RUN_LOG_NAME_STEM=handoff_spef \
+	    HANDOFF_ODB=$(HANDOFF_FINAL).odb HANDOFF_TARGET=$@
+
+# ----------------------------------------------------------------------------
+# View and check of one corner
+# ----------------------------------------------------------------------------
+
+# Each session loads one corner. With several loaded, the fast view would
+# get the slow clock-to-output. ORFS takes the typical Liberty from
+# LIB_FILES when CORNERS is empty.
+ORFS_CORNER_slow := slow
+ORFS_CORNER_typ  :=
+ORFS_CORNER_fast := fast
+
+HANDOFF_ORFS = $(ORFS) FLOW_VARIANT=handoff-$* CORNERS=$(ORFS_CORNER_$*)
+
+# The layout session writes the view's constraints and times the ports.
+# The view is written from the same database, parasitics and constraints,
+# and then timed in the chip's place.
+$(HANDOFF_WORK)/handoff-%/check.figures: $(HANDOFF_FINAL).odb $(HANDOFF_FINAL).sdc $(HANDOFF_SPEF) \
+        scripts/handoff_ports.tcl scripts/handoff_layout.tcl
+	mkdir -p $(@D)
+	ln -sfn $(HANDOFF_FINAL).odb $(@D)/6_final.odb
+	ln -sfn $(HANDOFF_SPEF) $(@D)/6_final.spef
+	$(HANDOFF_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_layout.tcl RUN_LOG_NAME_STEM=handoff_layout \
+	    HANDOFF_CORNER=$* HANDOFF_FLOW_SDC=$(HANDOFF_FINAL).sdc
+
+$(HANDOFF_WORK)/handoff-%/check.txt: $(HANDOFF_WORK)/handoff-%/check.figures \
+        scripts/handoff_divider.tcl scripts/handoff_view.tcl
+	rm -f $@ $(@D)/$(HANDOFF_TOP)_$*.lib $(@D)/$(HANDOFF_TOP).lef
+	$(HANDOFF_ORFS) do-generate_abstract PLATFORM_TCL=$(CURDIR)/scripts/handoff_divider.tcl
+	$(HANDOFF_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_view.tcl RUN_LOG_NAME_STEM=handoff_view \
+	    HANDOFF_CORNER=$* || { rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Scan shift constraints
+# ----------------------------------------------------------------------------
+
+# Written on the final layout with the flow's corners, so that the port
+# delays name their reference registers as the flow's own constraints do.
+$(HANDOFF_WORK)/handoff-shift/rcb_shift.sdc: flow/rcb_shift.sdc $(HANDOFF_FINAL).odb $(HANDOFF_SPEF) \
+        scripts/handoff_ports.tcl scripts/handoff_sdc.tcl
+	$(ORFS) FLOW_VARIANT=handoff-shift run RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc \
+	    HANDOFF_MODE_SDC=$(CURDIR)/flow/rcb_shift.sdc HANDOFF_TARGET=$@ \
+	    HANDOFF_ODB=$(HANDOFF_FINAL).odb HANDOFF_SPEF=$(HANDOFF_SPEF)
+
+# ----------------------------------------------------------------------------
+# Collection
+# ----------------------------------------------------------------------------
+
+# The final netlist must hold no fill, decap or antenna cell, and the three
+# abstracts must be one file.
+$(HANDOFF)/MANIFEST: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/handoff-$(corner)/check.txt) \
+        $(HANDOFF_WORK)/handoff-shift/rcb_shift.sdc $(HANDOFF_SPEF) \
+        $(HANDOFF_FINAL).gds $(HANDOFF_FINAL).v $(HANDOFF_FINAL).sdc
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(HANDOFF_FINAL).gds $(HANDOFF)/rcb.gds
+	cp $(HANDOFF_FINAL).v $(HANDOFF)/rcb.v
+	! grep -E '^\s*sg13g2_(fill|decap|antenna)' $(HANDOFF)/rcb.v
+	cp $(HANDOFF_FINAL).sdc $(HANDOFF)/rcb_func.sdc
+	cp $(HANDOFF_WORK)/handoff-shift/rcb_shift.sdc $(HANDOFF)/rcb_shift.sdc
+	cp $(HANDOFF_SPEF) $(HANDOFF)/rcb_typ.spef
+	cp $(HANDOFF_WORK)/handoff-typ/$(HANDOFF_TOP).lef $(HANDOFF)/rcb.lef
+	for corner in $(HANDOFF_CORNERS); do \
+	    run=$(HANDOFF_WORK)/handoff-$$corner; \
+	    cmp $$run/$(HANDOFF_TOP).lef $(HANDOFF)/rcb.lef || exit 1; \
+	    cp $$run/$(HANDOFF_TOP)_$$corner.lib $(HANDOFF)/rcb_$$corner.lib || exit 1; \
+	    cp $$run/check.txt $(HANDOFF)/rcb_check_$$corner.txt || exit 1; \
+	done
+	cd $(HANDOFF) && sha256sum rcb* > MANIFEST
+	cat $(HANDOFF)/MANIFEST
