@@ -524,6 +524,34 @@ def framing():
     case.read(ADDRESS_STATUS)
     case.read(ADDRESS_EVENTS)
 
+    # SUBFRAME and the subframe fields of ENTRY and DETECT pass 1,024 here
+    case.comment("1,040 subframes of one RE")
+    case.write(ADDRESS_EVENTS, 0xFF)
+    case.configure(0x0008, 256, 64 * 5, [0, 0, 0, 0])
+    case.start()
+    for _ in range(1040):
+        case.subframe(pattern(1))
+    if not any(entry and entry.start >= 1024 for entry in case.model.entries):
+        raise RuntimeError("framing: the long search must open an entry past subframe 1,023")
+    case.settle()
+    case.read_search()
+    case.stop()
+    case.read(ADDRESS_STATUS)
+    case.read(ADDRESS_EVENTS)
+
+    # A stream in every subframe of a few REs brings the best bin of one
+    # stream to the screen in the update that chooses the next
+    for length in (1, 2, 3):
+        case.comment("a stream in every subframe of %d REs" % length)
+        case.write(ADDRESS_EVENTS, 0xFF)
+        case.configure(0x0001, 1, 64 * 5, [0, 0, 0, 0])
+        case.start()
+        for _ in range(8):
+            case.subframe(pattern(length))
+        case.settle()
+        case.read_search()
+        case.stop()
+
     if sorted(set(causes)) != [1, 2, 3, 4] or case.model.frame_cause != 0:
         raise RuntimeError("framing: causes 1 to 4 expected, then a clean search")
     return case

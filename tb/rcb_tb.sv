@@ -29,10 +29,14 @@ module rcb_tb;
     localparam [7:0] ADDRESS_START_PERIOD = 8'h06;
     localparam [7:0] ADDRESS_BIN_STEP     = 8'h07;
     localparam [7:0] ADDRESS_THRESH       = 8'h08;
+    localparam [7:0] ADDRESS_SUBFRAME     = 8'h0D;
     localparam [7:0] ADDRESS_LAST         = 8'h1B;
 
     localparam [31:0] CTRL_START = 32'h0000_0001;
     localparam [31:0] CTRL_STOP  = 32'h0000_0002;
+
+    localparam [31:0] EVENT_FRAME_ERROR = 32'h0000_0004;
+    localparam [31:0] EVENT_SEARCH_END  = 32'h0000_0080;
 
     typedef enum int {
         WORDS_NONE,
@@ -295,12 +299,15 @@ module rcb_tb;
     longint      longest_subframe;
     int          subframe_intervals;
     bit          ready_random;
+    bit          ready_held;
+    int          words_taken;
     bit          stream_open;
     int          streams_started;
     int          stall_left;
 
     task automatic take_word(input logic [33:0] word);
         progress_cycle = clk_cycle;
+        words_taken++;
         if (word_mode == WORDS_NONE) begin
             fail($sformatf("unexpected combined word %08h flags %0d", word[31:0], word[33:32]));
         end
@@ -386,7 +393,10 @@ module rcb_tb;
 
     // cmb_ready pattern
     always @(negedge clk) begin
-        if (!ready_random) begin
+        if (ready_held) begin
+            cmb_ready = 1'b0;
+        end
+        else if (!ready_random) begin
             cmb_ready = 1'b1;
         end
         else if (stall_left > 0) begin
@@ -825,6 +835,107 @@ module rcb_tb;
             register_transfer(1'b0, ADDRESS_STATUS, 32'h0, status, acknowledged);
         end
         register_write(ADDRESS_EVENTS, 32'h0000_00FF);
+    endtask
+
+    // ========================================================================
+    // STOP in mid-search
+    // ========================================================================
+
+    // Level 1 and a start every subframe, so each entry is tested once, in
+    // the subframe after its start, and a slot is open in every pass
+    task automatic start_single_level(input logic [31:0] threshold);
+        end_search();
+        register_write(ADDRESS_EVENTS, 32'h0000_00FF);
+        register_write(ADDRESS_LEVELS, 32'h0000_0001);
+        register_write(ADDRESS_START_PERIOD, 32'h0000_0001);
+        register_write(ADDRESS_BIN_STEP, 32'h0000_0140);
+        register_write(ADDRESS_THRESH, threshold);
+        register_write(ADDRESS_CTRL, CTRL_START);
+    endtask
+
+    task automatic send_subframe(input int length);
+        for (int index = 0; index < length; index++) begin
+            send_re(draw(stimulus_state, 256), draw(stimulus_state, 256), {index == length - 1, index == 0});
+        end
+        stop_re();
+    endtask
+
+    task automatic wait_phase(input logic [2:0] phase, input string where);
+        logic [31:0] status;
+        bit          acknowledged;
+        for (int poll = 0; ; poll++) begin
+            register_transfer(1'b0, ADDRESS_STATUS, 32'h0, status, acknowledged);
+            if (status[6:4] == phase) begin
+                break;
+            end
+            if (poll == 200) begin
+                fail($sformatf("%s: STATUS.PHASE never %0d, STATUS %08h", where, phase, status));
+                break;
+            end
+        end
+    endtask
+
+    // The ended search keeps its SUBFRAME, and nothing but SEARCH_END and the
+    // events of its updates is raised
+    task automatic check_stopped(input int subframes, input logic [31:0] events, input string where);
+        logic [31:0] status;
+        bit          acknowledged;
+        for (int poll = 0; ; poll++) begin
+            register_transfer(1'b0, ADDRESS_STATUS, 32'h0, status, acknowledged);
+            if (!status[0]) begin
+                break;
+            end
+            if (poll == 100) begin
+                fail($sformatf("%s: STATUS.BUSY still set, STATUS %08h", where, status));
+                return;
+            end
+        end
+        register_check(ADDRESS_STATUS, 32'h0, 32'h0000_0073, where);
+        register_check(ADDRESS_EVENTS, events | EVENT_SEARCH_END, 32'hFFFF_FFFF, where);
+        register_check(ADDRESS_SUBFRAME, subframes, 32'hFFFF_FFFF, where);
+        if (re_ready !== 1'b0) begin
+            fail({where, ": re_ready high after the search ended"});
+        end
+    endtask
+
+    task automatic stop_in_each_phase();
+        int words_before;
+
+        // update of subframe 1, reached a few cycles after its last RE
+        word_mode = WORDS_NONE;
+        start_single_level(32'h00FF_FFFF);
+        send_subframe(16);
+        send_subframe(16);
+        register_write(ADDRESS_CTRL, CTRL_STOP);
+        check_stopped(2, 32'h0, "STOP in the update");
+
+        // coherent pass of subframe 1
+        start_single_level(32'h00FF_FFFF);
+        send_subframe(432);
+        send_subframe(432);
+        wait_phase(3'd3, "STOP in the coherent pass");
+        register_write(ADDRESS_CTRL, CTRL_STOP);
+        check_stopped(2, 32'h0, "STOP in the coherent pass");
+
+        // The stream of subframe 1 is held by cmb_ready, so the pass of
+        // subframe 2 waits for it. The stream completes after the STOP.
+        word_mode = WORDS_ANY;
+        ready_held = 1'b1;
+        start_single_level(32'h0000_0000);
+        send_subframe(432);
+        send_subframe(432);
+        send_subframe(432);
+        wait_phase(3'd5, "STOP while the pass waits for a stream");
+        words_before = words_taken;
+        register_write(ADDRESS_CTRL, CTRL_STOP);
+        register_check(ADDRESS_STATUS, 32'h0000_0043, 32'h0000_0073, "STOP while the pass waits for a stream");
+        ready_held = 1'b0;
+        check_stopped(3, 32'h0000_0003, "STOP while the pass waits for a stream");
+        if (words_taken - words_before != 432 || stream_open) begin
+            fail($sformatf("STOP while the pass waits for a stream: %0d of 432 words after the STOP, stream %s",
+                           words_taken - words_before, stream_open ? "still open" : "closed"));
+        end
+        word_mode = WORDS_NONE;
     endtask
 
     // ========================================================================
@@ -1288,6 +1399,8 @@ module rcb_tb;
         longest_subframe = 0;
         subframe_intervals = 0;
         ready_random = 1'b0;
+        ready_held = 1'b0;
+        words_taken = 0;
         stream_open = 1'b0;
         streams_started = 0;
         stall_left = 0;
@@ -1352,9 +1465,14 @@ module rcb_tb;
                     fail($sformatf("subframe interval of %0d cycles is over %0d", longest_subframe, SUBFRAME_BUDGET));
                 end
             end
-            "idle", "onestart", "framing", "saturation", "contention", "wrap", "regport": begin
+            "idle", "onestart", "saturation", "contention", "wrap", "regport": begin
                 load_case(test_name);
                 replay();
+            end
+            "framing": begin
+                load_case("framing");
+                replay();
+                stop_in_each_phase();
             end
             "backpressure": begin
                 load_case("backpressure");
