@@ -52,7 +52,7 @@ include power/power.mk
 # ----------------------------------------------------------------------------
 
 signoff-quick:
-	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff-quick
+	$(SIGNOFF) --only lock,design,bench,coverage --out $(BUILD)/signoff-quick
 
 mutants:
 	$(SIGNOFF) --only mutants --out $(BUILD)/signoff-mutants -j 8
