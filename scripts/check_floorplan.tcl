@@ -303,9 +303,16 @@ verdict layers/topmetal2 [expr {$top2 == 0}] "$top2 shapes on TopMetal2"
 # ----------------------------------------------------------------------------
 
 # A chain is followed from scan_in through each SCD, across the buffers that
-# repair inserted, to scan_out. A lockup latch passes from D to Q.
+# repair inserted, to scan_out. A lockup latch passes from D to Q, and the
+# output gate from A to X where its B input is scan_mode.
 proc passes_through {inst} {
     return [regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]
+}
+
+proc output_gate {inst pin} {
+    set scan_mode [[[ord::get_db_block] findBTerm scan_mode] getNet]
+    return [expr {$pin eq "A" && [string match scan_out_gate_* [$inst getName]] \
+        && [[$inst getMaster] getName] eq "sg13g2_and2_1" && [[$inst findITerm B] getNet] eq $scan_mode}]
 }
 
 proc successors {net} {
@@ -330,7 +337,7 @@ proc successors {net} {
                 lappend found [list flop $inst]
             } elseif {$pin eq "D" && [[$inst getMaster] getName] eq "sg13g2_dllrq_1"} {
                 lappend found [list lockup $inst]
-            } elseif {[passes_through $inst]} {
+            } elseif {[passes_through $inst] || [output_gate $inst $pin]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         lappend nets [$out getNet]
