@@ -23,8 +23,9 @@ proc rcb_read_parasitics {} {
 }
 rcb_read_parasitics
 
+# Worst slack in ns; the timer gives seconds.
 proc rcb_slacks {} {
-  return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+  return [list [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 }
 
 lassign [rcb_slacks] setup hold
@@ -33,7 +34,9 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 
-if {$setup >= 0.0 && $hold >= 0.0} {
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0}]
+if {$setup >= $setup_margin && $hold >= $hold_margin} {
   puts "eco: no violation, the routed database is kept"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   exit
@@ -49,11 +52,11 @@ remove_fillers
 global_route -start_incremental
 
 set_dont_use $::env(DONT_USE_CELLS)
-if {$hold < 0.0} {
-  repair_timing -hold -hold_margin 0.02 -skip_buffer_removal -verbose
+if {$hold < $hold_margin} {
+  repair_timing -hold -hold_margin [expr {$hold_margin + 0.02}] -skip_buffer_removal -verbose
 }
-if {$setup < 0.0} {
-  repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -skip_gate_cloning -verbose
+if {$setup < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning -verbose
 }
 detailed_placement
 check_placement -verbose
