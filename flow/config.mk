@@ -21,7 +21,7 @@ ifeq ($(origin VERILOG_FILES), undefined)
   export VERILOG_FILES := $(addprefix $(RCB_ROOT)/,$(RCB_RTL))
 endif
 export VERILOG_TOP_PARAMS ?=
-export SDC_FILE      = $(RCB_FLOW)/rcb_func.sdc
+export SDC_FILE      = $(RCB_FLOW)/rcb_flow.sdc
 export RCB_SDC       = $(SDC_FILE)
 
 export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef)
@@ -46,6 +46,9 @@ export LIB_FILES      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(A
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_AREA                = 1
+# The flow's SDC only sources the functional one, so the period that the
+# flow would read from it is given here, as that file states it.
+export ABC_CLOCK_PERIOD_IN_PS  = 8.695
 
 # ----------------------------------------------------------------------------
 # Floorplan
