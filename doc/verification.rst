@@ -66,7 +66,10 @@ coherent pass that owes a stream ends.
    backpressure        Random gaps on re_valid and random stalls on cmb_ready, results
                        equal to the model's; a stall past the due coherent pass
    framing             Each framing cause, lengths 1, 431, 432, over 432 and over 512,
-                       missing and extra flags; discard and search end
+                       missing and extra flags; discard and search end; 1,040 subframes
+                       of one RE; a stream in every subframe of one to three REs;
+                       STOP in the update, in the coherent pass and while the pass
+                       waits for a stream
    saturation          Full-scale REs, accumulator saturation, largest sums, threshold
                        equal to the magnitude
    contention          Slot contention, screen-only starts, skipped starts, two
@@ -181,3 +184,91 @@ delay for chain 5 with an inverter in its path or for chain 1 with a scan
 input tied low, and found chain 2 out of order from position 10 in a chain
 file with two neighbours swapped. The reset check on a copy of the RTL in
 which ``re_ready`` resets to X reported ``re_ready`` unknown in every check.
+
+5. Coverage
+===========
+
+Line and branch coverage are measured by ``signoff run signoff/rcb.toml
+--only coverage`` over the twelve runs of design.json, and CI runs the check
+in its sign-off group. The sign-off bar is 90% for each. The figures below
+were measured before and after the framing run gained its long search, its
+short streamed subframes and its STOPs.
+
+.. table:: Coverage of the RTL
+
+   ==========  ========================  ========================
+   Measure     Before                    After
+   ==========  ========================  ========================
+   Lines       98.7% (1,232 of 1,248)    99.4% (1,241 of 1,248)
+   Branches    98.6% (645 of 654)        99.4% (650 of 654)
+   ==========  ========================  ========================
+
+The branches that no run reaches are listed below.
+
+.. table:: Branches not reached
+
+   ===========================  ==============================================================
+   Place                        Reason
+   ===========================  ==============================================================
+   rcb_ctrl.v, STOP in          Reachable. ``PREPARE`` lasts one cycle, and no run aims a STOP
+   ``PREPARE``                  at that cycle. The outcome is that of a STOP in the input pass
+   rcb_ctrl.v, ``default`` of   Unreachable. The state register never holds code 7
+   the schedule
+   rcb_reset_sync.v,            Reached only in shift, since every run holds ``scan_mode`` low
+   ``scan_mode`` arm
+   rcb_screen.v, pop and push   Unreachable. A third stream is chosen only in the update after
+   with two entries queued      a coherent pass, and that pass waits for the reads of the
+                                first stream, whose best bin has then left the queue
+   ===========================  ==============================================================
+
+6. Mutants
+==========
+
+``signoff run signoff/rcb.toml --only mutants`` draws 30 mutants over all
+modules and 20 in control logic, and CI runs it. The bars are 26 of 30 and
+14 of 20. The long search of the framing run kills the control mutant that
+holds bit 10 of the subframe count at 0.
+
+.. table:: Mutants caught
+
+   ==========  =====  ======  =====
+   Draw        Bar    Before  After
+   ==========  =====  ======  =====
+   All         26     26      26
+   Control     14     16      17
+   ==========  =====  ======  =====
+
+The mutants that survive are listed below. All but the reset synchronizer
+change no output in any state that the ports can reach. The sign-off proof
+gives up on them within its time limit, so they count as survivors.
+
+.. table:: Surviving mutants
+
+   ===========================  ==============================================================
+   Mutant                       Reason
+   ===========================  ==============================================================
+   rcb_phasor.v, bin 2: column  Equivalent. Every entry of row 15 (k = 240 to 255) has bit 6
+   match of entry 251 stuck at  set, so forcing bit 6 in that row changes no value
+   1 in bit 6 of the sine row
+   rcb_bin.v, bin 1: lane 0     Equivalent. The write gate of the lane is clocked from its slot
+   ``add_load`` not masked by   gate, which ``slot_run`` already stops. Only the enable latch
+   ``slot_run[0]``              of the leaf gate moves, which costs power
+   rcb_screen.v: ``part2[26]``  Equivalent. ``part2`` is mag(S) times bits 8 to 6 of W(m).
+   stuck at 0 in the score      Those bits exceed 4 only for m = 5 to 10, where mag(S) is
+                                below 400,000, and for every m ``part2`` stays below
+                                9.7 million, under 2^26
+   rcb_screen.v:                Equivalent. START is taken only while no search is active,
+   ``search_start`` does not    and a search ends only after its update, by which time
+   clear ``stage_active``       ``stage_active`` has shifted out
+   rcb_bank.v, bin 0:           Equivalent. The register then holds at ``coh_start`` and loads
+   ``coh_start`` inverted as    in the next cycle, three cycles before the first bank read of
+   the load of ``slot_read``    the pass. ``slot_open`` and ``slot_first`` change only in the
+                                update, so the value read is the same
+   rcb_diff.v: ``pair_valid``   Equivalent under the specified reset. The unit clock runs
+   never reset                  during reset, and ``pair_valid`` loads the capture strobe,
+                                which is low while the sequencer is in reset, at the first
+                                ``clk`` edge of the 23-cycle minimum
+   rcb_reset_sync.v, core:      Not equivalent. The core leaves reset one ``clk`` cycle
+   ``release_meta`` stuck at 1  earlier. The interface bounds the first access after a reset
+                                but does not fix its cycle, so no run can tell
+   ===========================  ==============================================================
