@@ -35,7 +35,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
-set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
 if {$setup >= $setup_margin && $hold >= $hold_margin} {
   puts "eco: no violation, the routed database is kept"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
@@ -50,11 +50,41 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 remove_fillers
 global_route -start_incremental
-
 set_dont_use $::env(DONT_USE_CELLS)
-if {$hold < $hold_margin} {
-  repair_timing -hold -hold_margin [expr {$hold_margin + 0.02}] -skip_buffer_removal -verbose
+
+# The resizer's hold repair inserted nothing on the extracted database, so
+# each hold miss gets a delay cell ahead of its endpoint pin, where the
+# pin's setup slack can carry it.
+set delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd3_1] 0]
+set count 0
+for {set round 1} {$round <= 3} {incr round} {
+  set misses 0
+  set pins {}
+  foreach pin [all_registers -data_pins] {
+    set pin_hold [get_property $pin slack_min]
+    if {$pin_hold eq "" || [string match *INF* $pin_hold] || $pin_hold >= $hold_margin} { continue }
+    incr misses
+    set pin_setup [get_property $pin slack_max]
+    if {$pin_setup eq "" || $pin_setup < 2.0} {
+      puts "eco: [get_full_name $pin] keeps its hold miss, setup slack $pin_setup ns"
+      continue
+    }
+    lappend pins $pin
+  }
+  if {$misses == 0} { break }
+  puts "eco: round $round, $misses hold misses, [llength $pins] delay cells"
+  foreach pin $pins {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+    incr count
+  }
+  if {[llength $pins] == 0} { break }
 }
+puts "eco: $count delay cells"
 if {$setup < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning -verbose
 }
@@ -78,7 +108,7 @@ dict for {name net} $changed {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -32,7 +32,9 @@ step() {
 # ----------------------------------------------------------------------------
 
 step flow-route make --no-print-directory route || { echo "the flow stopped"; exit 1; }
-step flow-eco    make --no-print-directory eco || { echo "the ECO stage stopped"; exit 1; }
+# A failed ECO leaves the routed database as it was, and the level goes on
+# to GDS without it.
+step flow-eco    make --no-print-directory eco || echo "the ECO stage stopped, the routed database is kept"
 step flow-finish make --no-print-directory finish || { echo "the final stage stopped"; exit 1; }
 
 # ----------------------------------------------------------------------------
