@@ -84,7 +84,11 @@ export IO_PLACER_V       = Metal2
 export PLACE_DENSITY                  = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(RCB_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL          = $(RCB_FLOW)/post_place.tcl
-export HOLD_SLACK_MARGIN              = 0.05
+# The placement estimate of the clock tree is 0.6 ns slower than the
+# extracted routed tree and uneven against it, which left hold misses of
+# up to 0.37 ns below the estimate after routing. Hold is repaired to this
+# margin before routing.
+export HOLD_SLACK_MARGIN              = 0.4
 export SETUP_SLACK_MARGIN             = 0.0
 
 # ----------------------------------------------------------------------------

@@ -102,6 +102,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set changed [$net getName] $net
   }
 }
+# The router cannot read back the jogs it left at the off-grid macro and
+# port pins (DRT-1010), so those nets are routed again too.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [dict exists $changed [$net getName]]} { continue }
+  set off_grid [expr {[llength [$net getBTerms]] > 0}]
+  foreach it [$net getITerms] {
+    if {[[[$it getInst] getMaster] isBlock]} { set off_grid 1 }
+  }
+  if {$off_grid} { dict set changed [$net getName] $net }
+}
 puts "eco: [dict size $changed] nets to route again"
 dict for {name net} $changed {
   set wire [$net getWire]
