@@ -13,8 +13,9 @@ Cullera-RCB Chip Integration Notes
 Cullera-RCB is delivered as one hardened block, ``rcb_top``, in IHP SG13G2.
 It has one supply pair (``VDD``, ``VSS``), two clocks that are asynchronous
 to each other, and a functional and a scan shift mode. The outline is
-1,871 x 1,254 um, a core of 1,851 x 1,234 um with a 10 um margin on every
-side (``flow/config.mk``). Signals are routed on Metal1 to Metal5 and
+1,887.20 x 1,263.62 um, a core of 1,867.20 x 1,243.62 um with a 10 um margin
+on every side, as derived in section 8 of the Cullera-RCB MPDCCH Repetition
+Combiner specification. Signals are routed on Metal1 to Metal5 and
 TopMetal1, and the block holds no TopMetal2 shape, so the chip routes
 TopMetal2 freely over it.
 
@@ -38,15 +39,20 @@ listed below with their source.
    rcb_slow.lib         Timing model at the slow corner, functional mode           ``write_timing_model``, one corner loaded
    rcb_typ.lib          Timing model at the typical corner, functional mode        ``write_timing_model``, one corner loaded
    rcb_fast.lib         Timing model at the fast corner, functional mode           ``write_timing_model``, one corner loaded
-   rcb.v                Final netlist without fill, tap and antenna cells          Final stage of the flow
-   rcb_typ.spef         Parasitics, nominal extraction rules                       OpenRCX on the final layout
-   rcb_func.sdc         Functional constraints as the flow finished with them      Final stage of the flow
+   rcb.v                Final netlist without fill, tap and antenna cells          Final layout, names of section 2.3
+   rcb_typ.spef         Parasitics, nominal extraction rules                       OpenRCX, names of section 2.3
+   rcb_func.sdc         Functional constraints, written on the final layout        ``write_sdc``, slow and fast corners
    rcb_shift.sdc        Scan shift constraints, written on the final layout        ``write_sdc``, slow and fast corners
    rcb_check_*.txt      Each timing model against the layout at every data port    Check of section 2.5
+   rcb_power.txt        Power of the final layout at the typical corner             ``make power-final``
    MANIFEST             SHA-256 of every file (``sha256sum -c MANIFEST``)
    ===================  =========================================================  ==========================================
 
-The Liberty cell and the LEF macro are both named ``rcb_top``.
+The Liberty cell and the LEF macro are both named ``rcb_top``. Both
+constraint files are written from the mode files that sign-off reads, with
+every port delay counted from a named register pin. The flow's own final
+constraints leave ``scan_en`` free for timing repair, and are not
+delivered.
 
 2.2 Corners
 -----------
@@ -73,21 +79,29 @@ The flow platform ships one set of OpenRCX rules, the nominal
 ``IHP_rcx_patterns.rules``, so one parasitics file is delivered and every
 timing model is written with it. The file takes the via resistance of the
 technology LEF, because the rules hold none and the flow's database carries
-the platform's lower estimate. It therefore differs from the flow's own
-final parasitics in the vias alone. Instance names of the flat layout hold
-a literal slash, so the file declares the bar (``|``) as its divider.
-OpenSTA finds those names only after ``sta::set_path_divider |``, and the
-slash must be set back before constraints that name inner pins are read.
+the platform's lower estimate.
+
+The names of the flat layout hold a literal slash, for example
+``u_regport/hold_clk``, except those of the clock tree cells and nets, in
+which the tree builder escapes it (``clknet_0_u_regport\/hold_clk``). No
+parasitics reader finds both kinds, so the netlist, the parasitics and the
+timing models are written from a copy of the final database in which the
+escaped slashes are made plain. The netlist differs from the flow's own in
+these names alone. The parasitics file declares the bar (``|``) as its
+divider, and OpenSTA finds its names only after ``sta::set_path_divider |``.
+The slash must be set back before constraints that name inner pins are
+read.
 
 No slow or fast parasitics are delivered. The kit's minimum, nominal and
 maximum rule sets derived from Magic (``libs.tech/librelane/openrcx``) do
-not agree with the platform's rules: on the final layout they give
-OPEN times its total wire capacitance, so they cannot stand for its spread.
-The block's sign-off times the slow and fast corners on the nominal
-extraction with the capacitance scaled by 1.12 and 0.88. A chip-level run
-on the nominal file at those corners therefore sees slightly less wire
-delay at the slow corner, and slightly more at the fast one, than the
-block's sign-off.
+not agree with the platform's rules. Extracted on the routed block, they
+gave 2.3, 2.6 and 2.9 times the total wire capacitance of the platform's
+rules (782, 884 and 985 pF against 334 pF), so they cannot stand for its
+spread. The block's sign-off times the slow and fast corners on the
+nominal extraction with the capacitance scaled by 1.12 and 0.88. A
+chip-level run on the nominal file at those corners therefore sees
+slightly less wire delay at the slow corner, and slightly more at the fast
+one, than the block's sign-off.
 
 2.4 Constraints of the timing models
 ------------------------------------
@@ -98,6 +112,9 @@ every arc that starts at its port, on ``clk`` every arc of the block, and a
 port load into every arc that ends at its port, so the chip would count
 both twice. Each model therefore describes the block from a sharp edge at
 its input pins, and the chip supplies the drive and load of its own nets.
+The port delays are left out as well. The model takes nothing from them,
+and their reference pins cannot be found while the session holds the
+divider of the parasitics.
 
 2.5 Check of the models
 -----------------------
@@ -148,11 +165,12 @@ as the table below shows, and the LEF gives the exact places.
    Scan (``scan_*``)                     South, west part                       Metal2
    ====================================  =====================================  =========
 
-Every output comes from a register through a buffer. The abstract carries
-no antenna data, so the chip's antenna check cannot see the gate areas
-behind the pins. The chip must therefore place an ``sg13g2_antennanp``
-diode beside each input pin of the block and beside each gate that a block
-output drives, before global routing.
+Every functional output comes from a register through a buffer. Each
+``scan_out`` passes an AND with ``scan_mode``, so it is low in operation.
+The abstract carries no antenna data, so the chip's antenna check cannot see
+the gate areas behind the pins. The chip must therefore place an
+``sg13g2_antennanp`` diode beside each input pin of the block and beside
+each gate that a block output drives, before global routing.
 
 4. Supply and power
 ===================
@@ -180,8 +198,9 @@ Power is measured at the typical corner on the final netlist with its
 extracted parasitics, by the block's power script (``make power-final``),
 from three runs of the testbench: the sustained replay with both slots
 open, the idle run with the clocks running and no REs, and the run with
-one start candidate open. The script reports the standard cells and the
-SRAM macros apart, as given below.
+one start candidate open. Its report is delivered as ``rcb_power.txt``,
+and ``make handoff`` stops if the report is older than the final layout.
+The report gives the standard cells and the SRAM macros apart, as below.
 
 .. table:: Power at the typical corner (open until the final layout is built)
 
@@ -215,8 +234,10 @@ Every register takes the rising edge. ``clk`` enters at the centre of the
 south window, and its tree reaches the clock gates and registers with a
 fanout of at most 8 at every level. ``reg_clk`` drives a small tree at the
 south window. The insertion delay of each clock at each corner is the early
-and late value of its clock tree arcs in the timing model (section 2.5),
-and the chip balances its own tree against those values.
+and late value of its clock tree arcs in the timing model (section 2.5).
+The early value of ``clk`` is that of the SRAM clock pins, which are
+clocked ahead of the registers (section 5.2), and the late value that of
+the latest register, against which the chip balances its own tree.
 
 5.2 SRAM clocks
 ---------------
@@ -329,8 +350,9 @@ The chip must allow for the points below, which the views do not carry.
   for a sharp edge at the pin. A slow edge from the chip adds delay inside
   the block that the models do not show.
 * The shift mode. The models are of the functional mode, with
-  ``scan_mode`` and ``scan_en`` held low, and the scan ports have no arcs.
-  The chip's scan wiring is timed with ``rcb_shift.sdc``.
+  ``scan_mode`` and ``scan_en`` held low, and the scan ports carry the
+  arcs of that mode only. The chip's scan wiring in the shift mode is
+  timed with ``rcb_shift.sdc``.
 * Antenna data, which the abstract lacks (section 3).
 * Power. The Liberty files carry no power or leakage, which section 4.2
   gives instead.

@@ -7,7 +7,10 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_TOP     := rcb_top
 HANDOFF_WORK     = $(FLOW_WORK)/results/ihp-sg13g2/rcb
 HANDOFF_FINAL    = $(FLOW_RESULTS)/6_final
-HANDOFF_SPEF     = $(HANDOFF_WORK)/handoff-rc/rcb_typ.spef
+HANDOFF_RC       = $(HANDOFF_WORK)/handoff-rc
+HANDOFF_SPEF     = $(HANDOFF_RC)/rcb_typ.spef
+HANDOFF_SDC      = $(HANDOFF_WORK)/handoff-sdc
+HANDOFF_POWER    = $(BUILD)/measure/power/report.txt
 
 .PHONY: handoff handoff-clean
 .PRECIOUS: $(HANDOFF_WORK)/handoff-%/check.figures
@@ -15,25 +18,33 @@ HANDOFF_SPEF     = $(HANDOFF_WORK)/handoff-rc/rcb_typ.spef
 handoff: $(HANDOFF)/MANIFEST
 
 handoff-clean:
-	rm -rf $(HANDOFF) $(addprefix $(HANDOFF_WORK)/handoff-,$(HANDOFF_CORNERS) rc shift)
+	rm -rf $(HANDOFF) $(addprefix $(HANDOFF_WORK)/handoff-,$(HANDOFF_CORNERS) rc sdc)
 
 # ----------------------------------------------------------------------------
 # Final layout
 # ----------------------------------------------------------------------------
 
-$(HANDOFF_FINAL).odb $(HANDOFF_FINAL).gds $(HANDOFF_FINAL).v $(HANDOFF_FINAL).sdc:
+$(HANDOFF_FINAL).odb $(HANDOFF_FINAL).gds:
 	@echo "handoff: $@ is missing, the flow has not reached its final stage (make finish)" >&2
 	@exit 1
 
+# The power figures must be measured on this layout, not an older one.
+$(HANDOFF_POWER): $(HANDOFF_FINAL).odb
+	@echo "handoff: $@ is missing or older than the final layout (make power-final)" >&2
+	@exit 1
+
 # ----------------------------------------------------------------------------
-# Parasitics
+# Database, netlist and parasitics
 # ----------------------------------------------------------------------------
 
-# The platform ships nominal extraction rules only, so one file serves
-# every corner.
-$(HANDOFF_SPEF): $(HANDOFF_FINAL).odb scripts/handoff_spef.tcl scripts/handoff_ports.tcl
-	$(ORFS) FLOW_VARIANT=handoff-rc run RUN_SCRIPT=$(CURDIR)/scripts/handoff_spef.tcl RUN_LOG_NAME_STEM=handoff_spef \
-	    HANDOFF_ODB=$(HANDOFF_FINAL).odb HANDOFF_TARGET=$@
+# The escaped slashes of the clock tree names are made plain in a copy of
+# the final database, from which the netlist, the parasitics and every view
+# are written. The platform ships nominal extraction rules only, so one
+# parasitics file serves every corner.
+$(HANDOFF_RC)/rcb.odb $(HANDOFF_RC)/rcb.v $(HANDOFF_SPEF) &: $(HANDOFF_FINAL).odb \
+        scripts/handoff_database.tcl scripts/handoff_ports.tcl
+	$(ORFS) FLOW_VARIANT=handoff-rc CORNERS= run RUN_SCRIPT=$(CURDIR)/scripts/handoff_database.tcl \
+	    RUN_LOG_NAME_STEM=handoff_database HANDOFF_ODB=$(HANDOFF_FINAL).odb
 
 # ----------------------------------------------------------------------------
 # View and check of one corner
@@ -51,13 +62,13 @@ HANDOFF_ORFS = $(ORFS) FLOW_VARIANT=handoff-$* CORNERS=$(ORFS_CORNER_$*)
 # The layout session writes the view's constraints and times the ports.
 # The view is written from the same database, parasitics and constraints,
 # and then timed in the chip's place.
-$(HANDOFF_WORK)/handoff-%/check.figures: $(HANDOFF_FINAL).odb $(HANDOFF_FINAL).sdc $(HANDOFF_SPEF) \
+$(HANDOFF_WORK)/handoff-%/check.figures: $(HANDOFF_RC)/rcb.odb $(HANDOFF_SPEF) $(HANDOFF_SDC)/rcb_func.sdc \
         scripts/handoff_ports.tcl scripts/handoff_layout.tcl
 	mkdir -p $(@D)
-	ln -sfn $(HANDOFF_FINAL).odb $(@D)/6_final.odb
+	ln -sfn $(HANDOFF_RC)/rcb.odb $(@D)/6_final.odb
 	ln -sfn $(HANDOFF_SPEF) $(@D)/6_final.spef
 	$(HANDOFF_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_layout.tcl RUN_LOG_NAME_STEM=handoff_layout \
-	    HANDOFF_CORNER=$* HANDOFF_FLOW_SDC=$(HANDOFF_FINAL).sdc
+	    HANDOFF_CORNER=$* HANDOFF_FUNC_SDC=$(HANDOFF_SDC)/rcb_func.sdc
 
 $(HANDOFF_WORK)/handoff-%/check.txt: $(HANDOFF_WORK)/handoff-%/check.figures \
         scripts/handoff_divider.tcl scripts/handoff_view.tcl
@@ -67,16 +78,18 @@ $(HANDOFF_WORK)/handoff-%/check.txt: $(HANDOFF_WORK)/handoff-%/check.figures \
 	    HANDOFF_CORNER=$* || { rm -f $@; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Scan shift constraints
+# Constraints of each mode
 # ----------------------------------------------------------------------------
 
-# Written on the final layout with the flow's corners, so that the port
-# delays name their reference registers as the flow's own constraints do.
-$(HANDOFF_WORK)/handoff-shift/rcb_shift.sdc: flow/rcb_shift.sdc $(HANDOFF_FINAL).odb $(HANDOFF_SPEF) \
+# Written on the final layout from the mode's own file, as sign-off reads
+# it, with the flow's corners so that the port delays name their reference
+# registers as in the flow. The flow's final constraints leave scan_en
+# free for repair and cannot stand for the functional mode.
+$(HANDOFF_SDC)/rcb_%.sdc: flow/rcb_%.sdc $(HANDOFF_RC)/rcb.odb $(HANDOFF_SPEF) \
         scripts/handoff_ports.tcl scripts/handoff_sdc.tcl
-	$(ORFS) FLOW_VARIANT=handoff-shift run RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc \
-	    HANDOFF_MODE_SDC=$(CURDIR)/flow/rcb_shift.sdc HANDOFF_TARGET=$@ \
-	    HANDOFF_ODB=$(HANDOFF_FINAL).odb HANDOFF_SPEF=$(HANDOFF_SPEF)
+	$(ORFS) FLOW_VARIANT=handoff-sdc run RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$* \
+	    HANDOFF_MODE_SDC=$(CURDIR)/$< HANDOFF_TARGET=$@ \
+	    HANDOFF_ODB=$(HANDOFF_RC)/rcb.odb HANDOFF_SPEF=$(HANDOFF_SPEF)
 
 # ----------------------------------------------------------------------------
 # Collection
@@ -85,16 +98,16 @@ $(HANDOFF_WORK)/handoff-shift/rcb_shift.sdc: flow/rcb_shift.sdc $(HANDOFF_FINAL)
 # The final netlist must hold no fill, decap or antenna cell, and the three
 # abstracts must be one file.
 $(HANDOFF)/MANIFEST: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/handoff-$(corner)/check.txt) \
-        $(HANDOFF_WORK)/handoff-shift/rcb_shift.sdc $(HANDOFF_SPEF) \
-        $(HANDOFF_FINAL).gds $(HANDOFF_FINAL).v $(HANDOFF_FINAL).sdc
+        $(HANDOFF_SDC)/rcb_func.sdc $(HANDOFF_SDC)/rcb_shift.sdc $(HANDOFF_RC)/rcb.v $(HANDOFF_SPEF) \
+        $(HANDOFF_POWER) $(HANDOFF_FINAL).gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(HANDOFF_FINAL).gds $(HANDOFF)/rcb.gds
-	cp $(HANDOFF_FINAL).v $(HANDOFF)/rcb.v
+	cp $(HANDOFF_RC)/rcb.v $(HANDOFF)/rcb.v
 	! grep -E '^\s*sg13g2_(fill|decap|antenna)' $(HANDOFF)/rcb.v
-	cp $(HANDOFF_FINAL).sdc $(HANDOFF)/rcb_func.sdc
-	cp $(HANDOFF_WORK)/handoff-shift/rcb_shift.sdc $(HANDOFF)/rcb_shift.sdc
+	cp $(HANDOFF_SDC)/rcb_func.sdc $(HANDOFF_SDC)/rcb_shift.sdc $(HANDOFF)/
 	cp $(HANDOFF_SPEF) $(HANDOFF)/rcb_typ.spef
+	cp $(HANDOFF_POWER) $(HANDOFF)/rcb_power.txt
 	cp $(HANDOFF_WORK)/handoff-typ/$(HANDOFF_TOP).lef $(HANDOFF)/rcb.lef
 	for corner in $(HANDOFF_CORNERS); do \
 	    run=$(HANDOFF_WORK)/handoff-$$corner; \

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] handoff_ports.tcl]
 
 set corner   [handoff_setting HANDOFF_CORNER]
-set flow_sdc [handoff_file [handoff_setting HANDOFF_FLOW_SDC]]
+set func_sdc [handoff_file [handoff_setting HANDOFF_FUNC_SDC]]
 set results  [handoff_setting RESULTS_DIR]
 set spef     [handoff_file $results/6_final.spef]
 
@@ -24,7 +24,7 @@ set block [ord::get_db_block]
 # both to the chip, which drives and loads the pins itself. The model takes
 # nothing from the port delays, whose reference pins could not be found
 # with the divider of the parasitics.
-write_sdc_without $flow_sdc $results/6_final.sdc {set_driving_cell set_load set_input_delay set_output_delay}
+write_sdc_without $func_sdc $results/6_final.sdc {set_driving_cell set_load set_input_delay set_output_delay}
 
 # ----------------------------------------------------------------------------
 # Port timing of the layout
@@ -33,7 +33,7 @@ write_sdc_without $flow_sdc $results/6_final.sdc {set_driving_cell set_load set_
 # Every port is timed at the pin from a sharp edge, as the view is. Loads
 # must be set before the parasitics are read, or they are not counted.
 set layout_sdc $results/check_layout.sdc
-write_sdc_without $flow_sdc $layout_sdc {set_driving_cell set_input_delay set_output_delay}
+write_sdc_without $func_sdc $layout_sdc {set_driving_cell set_input_delay set_output_delay}
 read_sdc $layout_sdc
 unset_timing_derate
 set_propagated_clock [all_clocks]

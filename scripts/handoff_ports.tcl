@@ -32,11 +32,13 @@ proc handoff_libraries {} {
     return [handoff_setting LIB_FILES]
 }
 
-# Instance names of the flat layout hold a literal slash, so the reader
-# splits paths on the divider that the file declares.
+# Names of the flat layout hold a literal slash, so the reader splits paths
+# on the divider that the file declares. Every driver that stays without
+# parasitics must then be one whose net has no wire, since a name that the
+# reader missed would leave its net unannotated without an error.
 proc read_parasitics {spef args} {
     set channel [open [handoff_file $spef]]
-    set head [read $channel 100000]
+    set head [read $channel 4096]
     close $channel
     if {![regexp -line {^\*DIVIDER\s+(\S)} $head -> divider]} {
         puts "HANDOFF ERROR: $spef has no divider line"
@@ -45,6 +47,38 @@ proc read_parasitics {spef args} {
     sta::set_path_divider $divider
     read_spef {*}$args $spef
     sta::set_path_divider /
+
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set text [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+            || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+        puts "HANDOFF ERROR: the parasitic annotation of $spef cannot be read"
+        exit 1
+    }
+    set wireless 0
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+                incr wireless
+            }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && [[$bterm getNet] getWire] eq "NULL"} {
+            incr wireless
+        }
+    }
+    if {$partial > 0 || $unannotated > $wireless} {
+        puts "HANDOFF ERROR: $spef leaves $unannotated drivers unannotated and $partial in part,\
+            where $wireless drive no wire"
+        exit 1
+    }
 }
 
 # Commands of a constraint file as {name text} pairs, continuation lines
