@@ -4,19 +4,19 @@
 
 source [file join [file dirname [info script]] read_design.tcl]
 
-# Clock tree cells are named after the nets they drive, with a literal slash
-# that an activity file cannot express, so the slash becomes a dot in the
-# copy of the database that the power runs read.
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[string first "\\/" $name] >= 0} {
-        $inst rename [string map {"\\/" "."} $name]
+set out_dir $::env(POWER_OUT)
+puts "renamed [rename_slashed_instances] instances"
+
+# Fill and decap cells have no signal pin and would only slow the build.
+set spacers {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] eq "CORE_SPACER"} {
+            lappend spacers [$master getName]
+        }
     }
 }
-write_db $::env(POWER_ODB)
-
-set out_dir $::env(POWER_OUT)
-write_verilog $out_dir/netlist.v
+write_verilog -remove_cells $spacers $out_dir/netlist.v
 
 # ----------------------------------------------------------------------------
 # Clock source of every flop

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] read_design.tcl]
 
 read_sdc $::env(POWER_SDC)
+set run_dir $::env(POWER_RUN_DIR)
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -17,13 +18,39 @@ if {$::env(POWER_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 
+# Drivers of loaded nets that have no parasitics.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set text [sta::redirect_string_end]
+set unannotated {}
+foreach line [split $text "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> listed]} {
+        continue
+    }
+    if {[get_pins -quiet $listed] ne ""} {
+        set net [get_nets -quiet -of_objects [get_pins $listed]]
+    } elseif {[get_ports -quiet $listed] ne ""} {
+        set net [get_nets -quiet $listed]
+    } else {
+        error "report_parasitic_annotation lists $listed, which is no pin"
+    }
+    if {$net ne "" && [get_pins -quiet -of_objects $net -filter "direction==input"] ne ""} {
+        lappend unannotated $listed
+    }
+}
+set channel [open $run_dir/parasitics.txt w]
+puts $channel "unannotated [llength $unannotated]"
+foreach name $unannotated {
+    puts $channel " $name"
+}
+close $channel
+
 # ----------------------------------------------------------------------------
 # Activity and power
 # ----------------------------------------------------------------------------
 
+rename_slashed_instances
 read_saif -scope rcb_power_tb/bench/dut $::env(POWER_SAIF)
-
-set run_dir $::env(POWER_RUN_DIR)
 report_activity_annotation -report_unannotated > $run_dir/annotation.txt
 report_power > $run_dir/power.txt
 report_power -instances [get_cells -filter "ref_name=~RM_IHPSG13_*" *] > $run_dir/macros.txt

@@ -49,6 +49,14 @@ def read_annotation(path):
     return annotated, int(unannotated.group(1)), pins
 
 
+def read_parasitics(path):
+    lines = read_text(path).splitlines()
+    match = re.match(r"^unannotated (\d+)$", lines[0]) if lines else None
+    if not match:
+        raise Unreadable(f"{path} has no parasitics count")
+    return int(match.group(1)), [line.strip() for line in lines[1:]]
+
+
 def bench_result(path):
     text = read_text(path)
     lines = [line for line in text.splitlines() if line.startswith("BENCH ")]
@@ -112,6 +120,7 @@ def cell_power(figures):
 
 def main():
     out = sys.argv[1]
+    extracted = os.environ.get("POWER_PARASITICS") == "extracted"
     failures = []
     lines = []
 
@@ -124,6 +133,7 @@ def main():
         inputs = read_text(os.path.join(out, "inputs.txt"))
         figures = {run: read_figures(os.path.join(out, "runs", run, "figures.txt")) for run in RUNS}
         annotation = {run: read_annotation(os.path.join(out, "runs", run, "annotation.txt")) for run in RUNS}
+        parasitics = {run: read_parasitics(os.path.join(out, "runs", run, "parasitics.txt")) for run in RUNS}
         netlist_bench = {run: bench_result(os.path.join(out, "logs", f"netlist-run-{run}.log")) for run in RUNS}
         units = {run: read_units(os.path.join(out, "runs", run, "units.txt")) for run in RUNS}
         flops, gated, ungated = read_flops(os.path.join(out, "flops.txt"))
@@ -144,15 +154,24 @@ def main():
 
     lines.append("1. Runs")
     lines.append("")
-    lines.append(f"{'Run':<10} {'Netlist bench':<14} {'RTL bench':<10} {'Annotated pins':>15} {'Unannotated':>12}")
+    lines.append(f"{'Run':<10} {'Netlist bench':<14} {'RTL bench':<10} {'Annotated pins':>15} {'Unannotated':>12}"
+                 f" {'Nets without RC':>16}")
     for run in RUNS:
         annotated, unannotated, pins = annotation[run]
+        bare, drivers = parasitics[run]
         rtl_result = operand_results[run][1]
-        lines.append(f"{run:<10} {netlist_bench[run]:<14} {rtl_result:<10} {annotated:>15} {unannotated:>12}")
+        lines.append(f"{run:<10} {netlist_bench[run]:<14} {rtl_result:<10} {annotated:>15} {unannotated:>12}"
+                     f" {bare:>16}")
         verdict(netlist_bench[run] == "PASS", f"netlist bench run {run} did not pass")
         verdict(rtl_result == "PASS", f"RTL bench run {run} did not pass")
         verdict(annotated > 0 and unannotated == 0,
                 f"run {run} leaves {unannotated} pins without activity ({', '.join(pins[:5])})")
+        # The placement estimate leaves the clock network without wires,
+        # which an extracted layout must not.
+        if extracted:
+            verdict(bare == 0, f"run {run} leaves {bare} loaded nets without parasitics ({', '.join(drivers[:5])})")
+    lines.append("")
+    lines.append("Nets without RC counts the loaded nets whose driver has no parasitics.")
     lines.append("")
 
     # ------------------------------------------------------------------------

@@ -21,3 +21,22 @@ foreach lib [[ord::get_db] getLibs] {
         read_liberty $macro_lib
     }
 }
+
+# ----------------------------------------------------------------------------
+# Names for the activity file
+# ----------------------------------------------------------------------------
+
+# Clock tree cells are named after the nets they drive, with a literal slash
+# that an activity file cannot express, so the slash becomes a dot. Extracted
+# parasitics carry the layout's names and are read before this.
+proc rename_slashed_instances {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[string first "\\/" $name] >= 0} {
+            $inst rename [string map {"\\/" "."} $name]
+            incr count
+        }
+    }
+    return $count
+}

@@ -66,15 +66,24 @@ fi
 [ -n "$odb" ] || fail "no placed database under $results"
 [ -f "$odb" ] || fail "database $odb not found"
 
+sdc=${POWER_SDC:-flow/rcb_func.sdc}
+rc=${POWER_RC:-$FLOW_HOME/platforms/ihp-sg13g2/setRC.tcl}
+
 # Extracted parasitics are used only with the database they belong to.
+# POWER_SPEF=extract extracts them from the database with the platform's
+# nominal rules, which give the typical corner.
 spef=${POWER_SPEF-}
 if [ -z "${POWER_SPEF+set}" ] && [ "$(basename "$odb")" = 6_final.odb ]; then
     spef=$(dirname "$odb")/6_final.spef
 fi
-[ -z "$spef" ] || [ -f "$spef" ] || fail "parasitics $spef not found"
+rules=${POWER_RCX_RULES:-$FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules}
+case "$spef" in
+    "")      parasitics="estimated from placement ($rc)" ;;
+    extract) parasitics="extracted from the database with $rules, nominal model (typical corner)" ;;
+    *)       [ -f "$spef" ] || fail "parasitics $spef not found"
+             parasitics="$spef, written $(date -r "$spef" "+%Y-%m-%d %H:%M"), read as the typical corner" ;;
+esac
 
-sdc=${POWER_SDC:-flow/rcb_func.sdc}
-rc=${POWER_RC:-$FLOW_HOME/platforms/ihp-sg13g2/setRC.tcl}
 operands=${POWER_OPERANDS:-power/operands.tsv}
 for file in "$sdc" "$rc" "$operands" design.json; do
     [ -f "$file" ] || fail "$file not found"
@@ -98,7 +107,7 @@ bins=$(sed -n 's/^ *parameter *\(integer *\)\?BINS *= *\([0-9]\+\).*/\2/p' rtl/r
 
 cat > "$out/inputs.txt" <<EOF
 database  $odb, written $(date -r "$odb" "+%Y-%m-%d %H:%M")
-parasitics ${spef:-estimated from placement ($rc)}
+parasitics $parasitics
 sdc       $sdc
 netlist   $out/netlist.v
 operands  $operands
@@ -110,7 +119,12 @@ EOF
 cp "$odb" "$out/design.odb"
 export POWER_ODB=$out/design.odb
 export POWER_SPEF=
-if [ -n "$spef" ]; then
+if [ "$spef" = extract ]; then
+    [ -f "$rules" ] || fail "extraction rules $rules not found"
+    step extract env EXTRACT_ODB="$out/design.odb" EXTRACT_RULES="$rules" EXTRACT_SPEF="$out/design.spef" \
+        openroad -no_init -threads 1 -exit power/extract.tcl
+    POWER_SPEF=$out/design.spef
+elif [ -n "$spef" ]; then
     cp "$spef" "$out/design.spef"
     POWER_SPEF=$out/design.spef
 fi
@@ -179,4 +193,4 @@ parallel power \
     'POWER_SAIF=$out/runs/$name/activity.saif POWER_RUN_DIR=$out/runs/$name timeout 900 openroad -no_init -threads 1 -exit power/power.tcl' \
     $runs
 
-python3 power/power_report.py "$out"
+POWER_PARASITICS=$([ -n "$POWER_SPEF" ] && echo extracted || echo estimated) python3 power/power_report.py "$out"
