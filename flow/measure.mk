@@ -1,0 +1,69 @@
+# ============================================================================
+# measure.mk : clock, layer and power measurements on the final layout
+# ============================================================================
+
+MEASURE_DIR ?= $(BUILD)/measure
+
+.PHONY: clock-report gds-layers power-final
+
+# ----------------------------------------------------------------------------
+# Clock trees, macro lead and utilization
+# ----------------------------------------------------------------------------
+
+CLOCK_ODB       ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_OUT       ?= $(MEASURE_DIR)/clock
+CLOCK_SPEF_SLOW ?=
+CLOCK_SPEF_FAST ?=
+
+# One corner a session, since latencies mix when several are loaded. The
+# func session extracts the corner's parasitics and the shift session
+# reads them again.
+clock-report:
+	@mkdir -p $(CLOCK_OUT)
+	@rm -f $(CLOCK_OUT)/*.tsv $(CLOCK_OUT)/*.txt
+	@status=0; \
+	for corner in slow fast; do \
+	    given=$$([ $$corner = slow ] && echo "$(CLOCK_SPEF_SLOW)" || echo "$(CLOCK_SPEF_FAST)"); \
+	    rm -f $(CLOCK_OUT)/$$corner.spef; \
+	    for mode in func shift; do \
+	        spef=$$given; \
+	        if [ -z "$$given" ] && [ $$mode = shift ]; then spef=$(CLOCK_OUT)/$$corner.spef; fi; \
+	        log=$(CLOCK_OUT)/$${corner}_$$mode.log; \
+	        CLOCK_ODB=$(CLOCK_ODB) CLOCK_OUT=$(CLOCK_OUT) CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
+	        CLOCK_SPEF_SLOW=$$spef CLOCK_SPEF_FAST=$$spef \
+	            timeout 3600 openroad -no_splash -exit -threads 2 scripts/clock_report.tcl > $$log 2>&1 || status=1; \
+	        echo "$$corner $$mode: $$(grep -E '^CLOCK REPORT' $$log || echo 'no verdict, see '$$log)"; \
+	        grep -E '^FAIL ' $$log || true; \
+	    done; \
+	done; \
+	head -n 1 $(CLOCK_OUT)/slow_func.tsv > $(CLOCK_OUT)/clock.tsv 2> /dev/null; \
+	for file in $(CLOCK_OUT)/slow_func.tsv $(CLOCK_OUT)/slow_shift.tsv $(CLOCK_OUT)/fast_func.tsv $(CLOCK_OUT)/fast_shift.tsv; do \
+	    [ -f $$file ] && tail -n +2 $$file >> $(CLOCK_OUT)/clock.tsv; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Layers of the GDS
+# ----------------------------------------------------------------------------
+
+GDS_FILE ?= $(FLOW_RESULTS)/6_final.gds
+GDS_OUT  ?= $(MEASURE_DIR)/gds
+
+gds-layers:
+	@mkdir -p $(GDS_OUT)
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(GDS_FILE) > $(GDS_OUT)/layers.txt; \
+	status=$$?; \
+	cat $(GDS_OUT)/layers.txt; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Power with extracted parasitics
+# ----------------------------------------------------------------------------
+
+POWER_FINAL_ODB  ?= $(FLOW_RESULTS)/6_final.odb
+POWER_FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+POWER_FINAL_OUT  ?= $(MEASURE_DIR)/power
+
+power-final:
+	POWER_ODB=$(POWER_FINAL_ODB) POWER_SPEF=$(POWER_FINAL_SPEF) POWER_OUT=$(POWER_FINAL_OUT) \
+	    bash scripts/power.sh
