@@ -131,8 +131,9 @@ driving cell, or from parasitics read with the slash as divider fails the
 check.
 
 The check also reports, for each corner, the insertion delay that the model
-gives each clock and the hold allowance of the outputs (section 9). The
-figures of the delivered set are given below.
+gives each clock, the hold allowance of the outputs and the derate margins
+of the port paths (section 9). The figures of the delivered set are given
+below.
 
 .. table:: Check figures of the delivered set (open until the final layout is built)
 
@@ -141,6 +142,8 @@ figures of the delivered set are given below.
    ==================================  ========  ========  ========
    Largest port difference (ns)        open      open      open
    Output hold allowance (ns)          open      open      open
+   Derate margin, input setup (ns)     open      open      open
+   Derate margin, input hold (ns)      open      open      open
    clk insertion delay (ns)            open      open      open
    reg_clk insertion delay (ns)        open      open      open
    ==================================  ========  ========  ========
@@ -338,8 +341,11 @@ The chip must allow for the points below, which the views do not carry.
 
 * On-chip variation. The timing models hold no derate, since
   ``write_timing_model`` leaves out the derates of the constraints. The
-  block's sign-off derates cells and nets by 5% early and late, and the
-  chip applies its own derates to the block's arcs as to any cell.
+  block's sign-off derates cells and nets by 5% early and late. A cell
+  delay derate of the chip reaches the clock-to-output arcs, but not the
+  setup and hold arcs of the inputs, which are checks. The chip therefore
+  adds the derate margins of the inputs that the corner's check file gives
+  to their setup and hold requirements.
 * Early clock-to-output. Each output has one clock-to-output arc, the late
   one. The early arrival is shorter by up to the output hold allowance of
   the corner's check file, which the chip keeps as margin in the hold

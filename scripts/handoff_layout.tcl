@@ -40,10 +40,19 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 read_parasitics $spef
+set plain [measure_ports]
 
-set figures [measure_ports]
+# Timed again with the derates of the constraints, to give the margin that
+# the view leaves out at its check arcs.
+foreach {name command} [sdc_commands $layout_sdc] {
+    if {$name eq "set_timing_derate"} {
+        eval $command
+    }
+}
+set derated [measure_ports]
+
 set channel [open $results/check.figures w]
-puts $channel $figures
+puts $channel [dict create plain $plain derated $derated]
 close $channel
 
 # ----------------------------------------------------------------------------
@@ -88,4 +97,4 @@ lappend lines "endmodule"
 set channel [open $results/check_wrapper.v w]
 puts $channel [join $lines "\n"]
 close $channel
-puts "handoff: $corner figures of [dict size $figures] data ports"
+puts "handoff: $corner figures of [dict size $plain] data ports"

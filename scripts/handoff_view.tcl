@@ -10,8 +10,10 @@ set view      [handoff_file $results/[handoff_setting DESIGN_NAME]_$corner.lib]
 set tolerance 0.010
 
 set channel [open [handoff_file $results/check.figures]]
-set layout [read $channel]
+set figures_of_layout [read $channel]
 close $channel
+set layout  [dict get $figures_of_layout plain]
+set derated [dict get $figures_of_layout derated]
 
 # Early and late insertion delay of a clock pin, from the view's clock tree
 # arcs.
@@ -116,10 +118,32 @@ if {$compared == 0} {
     incr failures
 }
 
+# Slack that the derates of the constraints take from each kind of port
+# path in the layout. The view holds no derate, and a cell delay derate at
+# the chip does not reach its check arcs.
+set margin [dict create]
+foreach kind {input,setup input,hold output,setup output,hold} {
+    dict set margin $kind 0.0
+}
+dict for {name values} $layout {
+    foreach delay {max min} check {setup hold} {
+        set plain_slack [dict get $values $delay]
+        set derated_slack [dict get $derated $name $delay]
+        if {![string is double -strict $plain_slack] || ![string is double -strict $derated_slack]} {
+            continue
+        }
+        set kind [dict get $values direction],$check
+        dict set margin $kind [expr {max([dict get $margin $kind], $plain_slack - $derated_slack)}]
+    }
+}
+
 lappend lines ""
 lappend lines [format "%s: %d port checks, largest difference %.4f ns, tolerance %.3f ns" \
     $corner $compared $worst $tolerance]
 lappend lines [format "%s: output hold allowance %.4f ns" $corner $allowance]
+lappend lines [format "%s: derate margin at inputs %.4f ns setup, %.4f ns hold; at outputs %.4f ns setup, %.4f ns hold" \
+    $corner [dict get $margin input,setup] [dict get $margin input,hold] \
+    [dict get $margin output,setup] [dict get $margin output,hold]]
 lappend lines [format "%s: clk insertion delay %s ns, reg_clk %s ns (view, early to late)" $corner \
     [clock_tree_span $view clk] [clock_tree_span $view reg_clk]]
 lappend lines [expr {$failures ? "HANDOFF CHECK FAIL ($failures)" : "HANDOFF CHECK PASS"}]
