@@ -51,7 +51,7 @@ GDS_OUT  ?= $(MEASURE_DIR)/gds
 
 gds-layers:
 	@mkdir -p $(GDS_OUT)
-	$(PYTHON_EXE) scripts/check_gds_layers.py $(GDS_FILE) > $(GDS_OUT)/layers.txt; \
+	@$(PYTHON_EXE) scripts/check_gds_layers.py $(GDS_FILE) > $(GDS_OUT)/layers.txt; \
 	status=$$?; \
 	cat $(GDS_OUT)/layers.txt; \
 	exit $$status

@@ -31,8 +31,9 @@ set mode   [setting CLOCK_MODE ""]
 set odb    [setting CLOCK_ODB build/rcb/results/ihp-sg13g2/rcb/base/6_final.odb]
 set out    [setting CLOCK_OUT build/measure/clock]
 
-# The kit's extraction rules are nominal only. Slow and fast take the
-# capacitance spread of its minimum and maximum rule sets, 12% either way.
+# The platform's extraction rules are nominal. Slow and fast scale the
+# capacitance by the spread of the kit's minimum and maximum rule sets,
+# about 12% either way, as sign-off does.
 switch -- $corner {
     slow {
         set cell_lib      sg13g2_stdcell_slow_1p08V_125C.lib
