@@ -135,18 +135,23 @@ gives each clock, the hold allowance of the outputs and the derate margins
 of the port paths (section 9). The figures of the delivered set are given
 below.
 
-.. table:: Check figures of the delivered set (open until the final layout is built)
+.. table:: Check figures of the delivered set, final layout of run c5 (commit 9af83a8)
 
-   ==================================  ========  ========  ========
-   Figure                              slow      typ       fast
-   ==================================  ========  ========  ========
-   Largest port difference (ns)        open      open      open
-   Output hold allowance (ns)          open      open      open
-   Derate margin, input setup (ns)     open      open      open
-   Derate margin, input hold (ns)      open      open      open
-   clk insertion delay (ns)            open      open      open
-   reg_clk insertion delay (ns)        open      open      open
-   ==================================  ========  ========  ========
+   ==================================  ============  ============  ============
+   Figure                              slow          typ           fast
+   ==================================  ============  ============  ============
+   Largest port difference (ns)        0.0066        0.0062        0.0060
+   Output hold allowance (ns)          0.0001        0.0000        0.0000
+   Derate margin, input setup (ns)     0.2686        0.1736        0.1179
+   Derate margin, input hold (ns)      0.2099        0.1340        0.0928
+   clk insertion delay (ns)            0.884-2.642   0.589-1.730   0.426-1.193
+   reg_clk insertion delay (ns)        0.668-0.733   0.429-0.479   0.299-0.329
+   ==================================  ============  ============  ============
+
+The views were written from the layout of run c5 by ``make handoff`` on the
+working tree, and each passed its check at all 178 port checks. That layout
+misses setup inside the block at the slow corner (see the README), which
+the views do not show, since they model the ports alone.
 
 3. Pins
 =======
@@ -205,15 +210,18 @@ one start candidate open. Its report is delivered as ``rcb_power.txt``,
 and ``make handoff`` stops if the report is older than the final layout.
 The report gives the standard cells and the SRAM macros apart, as below.
 
-.. table:: Power at the typical corner (open until the final layout is built)
+.. table:: Power at the typical corner, final layout of run c5 (commit 9af83a8)
 
    ==============  ====================  ==================
    Run             Standard cells (mW)   SRAM macros (mW)
    ==============  ====================  ==================
-   Full load       open                  open
-   Idle            open                  open
-   One start       open                  open
+   Full load       21.878                13.553
+   Idle            4.800                 0.098
+   One start       15.669                12.002
    ==============  ====================  ==================
+
+The idle and one-start ratios (21.9% and 71.6%) miss the specification's 15%
+and 65%. The clock tree draws 7.550 mW at full load and 1.716 mW when idle.
 
 5. Clocks
 =========
@@ -256,14 +264,19 @@ on the final layout, with the insertion delay and skew of both trees. The
 lead lies inside the block, and the timing models already contain it. The
 required and measured leads are given below.
 
-.. table:: SRAM clock lead before the register mean (open until the final layout is built)
+.. table:: SRAM clock lead before the register mean, final layout of run c5
 
    ========  ==========  ==========
    Corner    Required    Measured
    ========  ==========  ==========
-   slow      0.80 ns     open
-   fast      0.35 ns     open
+   slow      0.80 ns     1.279 ns
+   fast      0.35 ns     0.556 ns
    ========  ==========  ==========
+
+On the same layout the clk insertion delay is 2.398 ns at the slow corner
+and 1.048 ns at the fast corner, and the register arrivals spread over
+0.543 ns and 0.241 ns. The reg_clk insertion delay is 0.774 ns at the slow
+corner.
 
 6. Resets and crossings
 =======================
