@@ -26,9 +26,23 @@ the flow's design area (cells and macros).
    3      40b7308 1,851 x 1,234        global route -0.05     -0.3     n/r        0         n/a    n/r          2026-12-24-bins3-place
    3      6542e59 1,851 x 1,234        placement    +0.59     0        n/r        n/a       n/a    1,221,308    2026-12-24-power-trial
    3      0269cc9 1,851 x 1,234        placement    +0.62     0        n/r        n/a       n/a    1,223,560    2026-12-24-power-trial
+   3      26b0fb2 1,851 x 1,234        clock tree   +0.33     0        +0.05      n/a       n/a    1,299,714    2026-12-25-first-pass
+   3      26b0fb2 1,851 x 1,234        global route +0.05     0        +0.05      0         n/a    1,301,622    2026-12-25-first-pass
+   3      26b0fb2 1,851 x 1,234        route        n/r       n/r      n/r        n/a       0      n/r          2026-12-25-first-pass
+   3      b898ad4 1,867 x 1,244        global route +0.18     0        n/r        0         n/a    n/r          2026-12-25-first-pass
+   3      b898ad4 1,867 x 1,244        route (a)    +2.07     0        -0.32      n/a       0      n/r          2026-12-25-first-pass
+   3      9af83a8 1,867 x 1,244        global route +0.01     0        +0.40 (b)  0         n/a    1,404,611    2026-12-25-first-pass
+   3      9af83a8 1,867 x 1,244        sign-off     -3.46     -71.11   met        n/a       n/f    1,405,319    2026-12-25-first-pass
    =====  ======  ===================  ===========  ========  =======  =========  ========  =====  ===========  ===========================
 
 n/a: the stage has no such figure. n/r: not read from this run's reports.
+Rows from 26b0fb2 on are the post-tree repair read by a timing session of
+the database, one corner at a time, hold at the fast corner. (a) is the
+routed database with the extraction held in the timer's memory, which
+leaves out coupling capacitance and reads setup far better than sign-off.
+(b) is the hold margin that the repair reached on the estimate. The DRC
+column of route rows counts the router's violations, that of the sign-off
+row the kit's deck (n/f: two extra rule sets had not finished).
 The clock-tree row is the stage report, which ORFS writes before the
 project's own post-tree repair, so it shows the slack before that repair.
 
