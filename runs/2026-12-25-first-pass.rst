@@ -82,12 +82,9 @@ and the routed database was kept.
 ``signoff run signoff/rcb.toml`` ran every check in both modes on the final
 layout of c5.
 
-Every check but drc had reported when this record was written, after 75
-minutes of the run. The main DRC decks (front end, back end, wells) and four
-of the six extra rule sets had found no marker, and the last two extra rule
-sets were still running, so the verdict line had not been printed. The
-lock check had no locked copy to compare with in the clone, and is run by
-``make test``::
+The run took 93 minutes, most of it in the extra DRC rule sets, and ended
+in SIGNOFF FAIL. The lock check had no locked copy to compare with in the
+clone, and is run by ``make test``::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
@@ -117,6 +114,11 @@ lock check had no locked copy to compare with in the clone, and is run by
    PASS  routing      6 of 6 items passed, 576 s
    PASS  rtl          7 of 7 items passed, 618 s
    PASS  lvs          11 of 11 items passed, 952 s
+   PASS  drc          3 of 3 items passed, 5586 s
+   PASS  goals        1 of 1 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL rcb (not signed off): 26 passed; failed: slack, electrical, record;
+        not applicable: lock, frozen, rebuilt, levels, faults
 
    fail setup/func/slow_1p08V_125C: -3.4641 ns, read_q[0] to write_word[6] of
         bin 0 lane 1; 88 of 9469 endpoints miss, by 71.11 ns in all
@@ -171,9 +173,13 @@ toggle in every cycle.
   c5 was taken, so they ran from the working tree on the results of c5
   (``make clock-report gds-layers power-final FLOW_WORK=...``), not inside
   its ``make signoff``, whose steps for them failed as missing targets.
-* DRC had not ended when this record was written (two extra rule sets
-  after 75 minutes), so the run's verdict and its goals, levels, faults
-  and record checks are not in this record.
+* ``record`` fails because ``runs/signoff.csv`` has no reference row yet.
+  It is written by a run with ``--record`` once the figures are worth
+  keeping.
+* The own steps of ``make signoff`` in c5: scan-sim, xcheck, xcheck-rtl,
+  layout-image and handoff passed, floorplan-scan failed on its
+  utilization band, and gds-layers, clock-report and power-final failed
+  as missing targets.
 * The floorplan and scan check on the final layout fails its utilization
   band (60.7% against 48% to 58%) and passes everything else.
 * The hold margin of 0.4 ns is a blunt fix. The next run calibrates the

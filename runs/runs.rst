@@ -32,7 +32,7 @@ the flow's design area (cells and macros).
    3      b898ad4 1,867 x 1,244        global route +0.18     0        n/r        0         n/a    n/r          2026-12-25-first-pass
    3      b898ad4 1,867 x 1,244        route (a)    +2.07     0        -0.32      n/a       0      n/r          2026-12-25-first-pass
    3      9af83a8 1,867 x 1,244        global route +0.01     0        +0.40 (b)  0         n/a    1,404,611    2026-12-25-first-pass
-   3      9af83a8 1,867 x 1,244        sign-off     -3.46     -71.11   met        n/a       n/f    1,405,319    2026-12-25-first-pass
+   3      9af83a8 1,867 x 1,244        sign-off     -3.46     -71.11   met        n/a       0      1,405,319    2026-12-25-first-pass
    =====  ======  ===================  ===========  ========  =======  =========  ========  =====  ===========  ===========================
 
 n/a: the stage has no such figure. n/r: not read from this run's reports.
@@ -42,7 +42,7 @@ routed database with the extraction held in the timer's memory, which
 leaves out coupling capacitance and reads setup far better than sign-off.
 (b) is the hold margin that the repair reached on the estimate. The DRC
 column of route rows counts the router's violations, that of the sign-off
-row the kit's deck (n/f: two extra rule sets had not finished).
+row the kit's deck.
 The clock-tree row is the stage report, which ORFS writes before the
 project's own post-tree repair, so it shows the slack before that repair.
 

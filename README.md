@@ -22,14 +22,14 @@ and the standard cells and fill (green) in the channel.
 ## Status
 
 The design is **not signed off**. The RTL is frozen (commit 0269cc9, BINS =
-3). `make signoff` from a clean checkout of commit 9af83a8 (run c5) has built
-the level to GDS and run `signoff run signoff/rcb.toml` in both modes. When
-this was recorded, two extra rule sets of the DRC deck were still running
-after 75 minutes, so the verdict line and the project's own steps that
-follow it in `make signoff` had not been reached. Every other sign-off check
-had reported, and `slack` and `electrical` fail. The project's own checks
-were run from this tree on the results of c5 (`runs/2026-12-25-first-pass.rst`).
-The block is one flat level, so the timing that sign-off reports is flat
+3). `make signoff` from a clean checkout of commit 9af83a8 (run c5) built the
+level to GDS, ran `signoff run signoff/rcb.toml` in both modes and the
+project's own steps, in 176 minutes. The verdict is SIGNOFF FAIL: 26 checks
+pass, and `slack`, `electrical` and `record` fail (`record` has no reference
+row yet). The own steps for the clock report, the GDS layer check and the
+power on the final layout were committed after that clone was taken, so
+they failed there as missing targets and were run from this tree on the
+results of c5 (`runs/2026-12-25-first-pass.rst`). The block is one flat level, so the timing that sign-off reports is flat
 timing of the whole block. The table gives the
 targets of the specification against the measured figures and the run that
 gave each.
@@ -53,11 +53,11 @@ gave each.
 | Coverage | 90% of lines and branches | 99.4% and 99.4% | sign-off `coverage`, commit 4a39755 |
 | Mutants | 26 of 30 and 14 of 20 | 26 of 30, 17 of 20 | sign-off `mutants`, commit 4a39755 |
 | Scan | 8 chains within one flop | 555 x 6, 554 x 2, one lockup latch, shift simulation passes | `make scan-sim`, run c5 |
-| DRC, LVS, antennas, routing | clean | DRC: no marker in the main decks and four of six extra rule sets, two extra sets unfinished; LVS, antennas and routing pass | sign-off, run c5 |
+| DRC, LVS, antennas, routing | clean | pass (DRC with the extra rules, 93 minutes) | sign-off, run c5 |
 | No TopMetal2 shape | none | none | `make gds-layers`, run c5 |
 
 Closed: the RTL freeze and the outline, the clock trees with the SRAMs clocked
-early, routing without overflow or router violation, antennas, GDS, LVS,
+early, routing without overflow or router violation, antennas, GDS, DRC, LVS,
 hold in both modes, IR drop, the scan chains and their shift simulation, the
 four-state reset check, coverage in CI, and the hand-off views.
 
