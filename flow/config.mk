@@ -71,6 +71,8 @@ export MACRO_PLACE_HALO    = 15 15
 export MACRO_PLACEMENT_TCL = $(RCB_FLOW)/floorplan.tcl
 export TAPCELL_TCL         = $(RCB_FLOW)/rows.tcl
 export PDN_TCL             = $(RCB_FLOW)/pdn.tcl
+# Wire model fitted to the sign-off extraction, in place of the platform's.
+export LAYER_PARASITICS_FILE = $(RCB_FLOW)/layer_rc.tcl
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
@@ -81,15 +83,18 @@ export IO_PLACER_V       = Metal2
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY                  = 0.60
+export PLACE_DENSITY                  ?= 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(RCB_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL          = $(RCB_FLOW)/post_place.tcl
-# The placement estimate of the clock tree is 0.6 ns slower than the
-# extracted routed tree and uneven against it, which left hold misses of
-# up to 0.37 ns below the estimate after routing. Hold is repaired to this
-# margin before routing.
-export HOLD_SLACK_MARGIN              = 0.4
-export SETUP_SLACK_MARGIN             = 0.0
+# With the fitted wire model the estimates stand closer to the extraction,
+# and the 0.4 ns hold margin of run c5 put delay cells on setup-critical
+# lane paths and 7% on the area. At a hold margin of 0.15 ns, sign-off read
+# 0.018 ns at the fast corner on scan paths between bins, so some margin
+# stays on both sides for what the model still misses.
+export HOLD_SLACK_MARGIN              ?= 0.25
+export SETUP_SLACK_MARGIN             ?= 0.3
+export CAP_MARGIN                     ?= 15
+export SLEW_MARGIN                    ?= 15
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -98,6 +103,11 @@ export SETUP_SLACK_MARGIN             = 0.0
 # The kit's fanout limit of 8 holds on the tree too.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+# Left to itself the tree builder used sg13g2_buf_16 throughout, a third of
+# the full-load power of run c5 on leaf nets of 20 to 50 fF. Its delay
+# buffers, which balance the gated branches, toggle in every cycle, and
+# were most of the idle power.
+export CTS_BUF_LIST           ?= sg13g2_buf_2 sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(RCB_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(RCB_FLOW)/post_cts.tcl

@@ -10,16 +10,21 @@ source $::env(RCB_SDC)
 set_propagated_clock [all_clocks]
 
 # Parasitics
+# The extraction is written out and read back, since the timer reads the
+# coupling capacitance only from a parasitics file.
 proc rcb_read_parasitics {} {
   if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
     read_spef -corner slow $::env(ECO_SPEF_SLOW)
     read_spef -corner fast $::env(ECO_SPEF_FAST)
     puts "eco: parasitics from $::env(ECO_SPEF_SLOW) and $::env(ECO_SPEF_FAST)"
-  } else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    puts "eco: parasitics extracted with $::env(RCX_RULES)"
+    return
   }
+  set spef $::env(RESULTS_DIR)/5_4_eco.spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  puts "eco: parasitics extracted with $::env(RCX_RULES) and read from $spef"
 }
 rcb_read_parasitics
 
@@ -35,7 +40,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
-set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.02}]
 if {$setup >= $setup_margin && $hold >= $hold_margin} {
   puts "eco: no violation, the routed database is kept"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
@@ -48,7 +53,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# The routed database keeps no global route, and without guides the router
+# treats the untouched wires as strays. A global route of the whole design
+# gives every net its guides again before the incremental one.
 remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -119,7 +129,14 @@ dict for {name net} $changed {
 }
 
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -verbose 1
+
+# A patch that the router leaves with violations is not kept.
+if {[file exists $drc_report] && [file size $drc_report] > 0} {
+  utl::error FLW 930 "eco: the detailed route left violations, see $drc_report"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log

@@ -4,7 +4,7 @@
 
 MEASURE_DIR ?= $(BUILD)/measure
 
-.PHONY: clock-report gds-layers power-final
+.PHONY: clock-report gds-layers power-final wire-model
 
 # ----------------------------------------------------------------------------
 # Clock trees, macro lead and utilization
@@ -67,3 +67,21 @@ POWER_FINAL_OUT  ?= $(MEASURE_DIR)/power
 power-final:
 	POWER_ODB=$(POWER_FINAL_ODB) POWER_SPEF=$(POWER_FINAL_SPEF) POWER_OUT=$(POWER_FINAL_OUT) \
 	    bash scripts/power.sh
+
+# ----------------------------------------------------------------------------
+# Wire model
+# ----------------------------------------------------------------------------
+
+WIRE_MODEL_ODB  ?= $(FLOW_RESULTS)/6_final.odb
+WIRE_MODEL_DEF  ?= $(FLOW_RESULTS)/6_final.def
+WIRE_MODEL_SPEF ?= $(BUILD)/signoff/rcb/parasitics/slow_1p08V_125C.spef
+WIRE_MODEL_OUT  ?= $(MEASURE_DIR)/wire-model
+
+# Fits the layer RC of flow/layer_rc.tcl to sign-off's extraction of a
+# routed layout.
+wire-model:
+	@mkdir -p $(WIRE_MODEL_OUT)
+	WIRE_MODEL_ODB=$(WIRE_MODEL_ODB) WIRE_MODEL_SPEF=$(WIRE_MODEL_SPEF) WIRE_MODEL_OUT=$(WIRE_MODEL_OUT)/capacitance.tsv \
+	    openroad -no_splash -no_init -exit -threads 1 scripts/wire_model.tcl > $(WIRE_MODEL_OUT)/wire_model.log 2>&1
+	$(PYTHON) scripts/fit_wire_model.py $(WIRE_MODEL_DEF) $(WIRE_MODEL_OUT)/capacitance.tsv $(WIRE_MODEL_SPEF) \
+	    | tee $(WIRE_MODEL_OUT)/fit.txt

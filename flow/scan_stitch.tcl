@@ -216,6 +216,7 @@ proc link {net inst} {
 set lockup_master [$db findMaster sg13g2_dllrq_1]
 set tie_master    [$db findMaster sg13g2_tiehi]
 set and_master    [$db findMaster sg13g2_and2_1]
+set buf_master    [$db findMaster sg13g2_buf_2]
 set scan_mode_net [[$block findBTerm scan_mode] getNet]
 if {$scan_mode_net eq "NULL"} {
     utl::error FLW 916 "scan_mode has no net"
@@ -273,8 +274,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect $scan_mode_net
     [$gate findITerm X] connect $gated_net
+    # The port gets its own buffer, kept from the placer's buffer removal.
+    # scan_mode is held by case analysis in the flow, so the port buffering
+    # of global placement passes over this port.
+    set buffer [odb::dbInst_create $block $buf_master [format {scan_out_buf_%d} $chain]]
+    $buffer setDoNotTouch 1
+    set port_net [odb::dbNet_create $block [format {scan_out_port_%d} $chain]]
+    $buffer setLocation $x $y
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm X] connect $port_net
     set tie_net [$scan_out getNet]
-    $scan_out connect $gated_net
+    $scan_out connect $port_net
     if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
         set loads 0
         foreach iterm [$tie_net getITerms] {

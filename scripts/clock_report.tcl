@@ -97,7 +97,7 @@ if {$spef ne ""} {
     set parasitics "read from $spef"
 } elseif {[setting CLOCK_PARASITICS extract] eq "placement"} {
     # Only for a database without wires, and never for sign-off figures.
-    source [need_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+    source [need_file [file dirname [info script]]/../flow/layer_rc.tcl]
     estimate_parasitics -placement
     set parasitics "estimated from placement, not extracted"
 } else {

@@ -67,7 +67,7 @@ fi
 [ -f "$odb" ] || fail "database $odb not found"
 
 sdc=${POWER_SDC:-flow/rcb_func.sdc}
-rc=${POWER_RC:-$FLOW_HOME/platforms/ihp-sg13g2/setRC.tcl}
+rc=${POWER_RC:-flow/layer_rc.tcl}
 
 # Extracted parasitics are used only with the database they belong to.
 # POWER_SPEF=extract extracts them from the database with the platform's

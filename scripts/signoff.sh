@@ -41,7 +41,8 @@ step flow-finish make --no-print-directory finish || { echo "the final stage sto
 # Sign-off, both modes, every check
 # ----------------------------------------------------------------------------
 
-step signoff signoff run signoff/rcb.toml
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from this run's figures.
+step signoff signoff run signoff/rcb.toml ${SIGNOFF_RECORD:+--record}
 
 # ----------------------------------------------------------------------------
 # Own checks on the final layout
