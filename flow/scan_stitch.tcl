@@ -278,13 +278,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     # scan_mode is held by case analysis in the flow, so the port buffering
     # of global placement passes over this port.
     set buffer [odb::dbInst_create $block $buf_master [format {scan_out_buf_%d} $chain]]
-    $buffer setDoNotTouch 1
     set port_net [odb::dbNet_create $block [format {scan_out_port_%d} $chain]]
     $buffer setLocation $x $y
     [$buffer findITerm A] connect $gated_net
     [$buffer findITerm X] connect $port_net
     set tie_net [$scan_out getNet]
     $scan_out connect $port_net
+    $buffer setDoNotTouch 1
     if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
         set loads 0
         foreach iterm [$tie_net getITerms] {
