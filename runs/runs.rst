@@ -33,6 +33,9 @@ the flow's design area (cells and macros).
    3      b898ad4 1,867 x 1,244        route (a)    +2.07     0        -0.32      n/a       0      n/r          2026-12-25-first-pass
    3      9af83a8 1,867 x 1,244        global route +0.01     0        +0.40 (b)  0         n/a    1,404,611    2026-12-25-first-pass
    3      9af83a8 1,867 x 1,244        sign-off     -3.46     -71.11   met        n/a       0      1,405,319    2026-12-25-first-pass
+   3      d207167 1,867 x 1,244        global route +0.30     0        +0.15 (b)  0         n/a    1,282,854    2026-12-25-wire-model
+   3      d207167 1,867 x 1,244        route        n/r       n/r      n/r        n/a       0      1,283,453    2026-12-25-wire-model
+   3      d207167 1,867 x 1,244        sign-off (c) +0.69     0        +0.018     n/a       n/r    1,283,453    2026-12-25-wire-model
    =====  ======  ===================  ===========  ========  =======  =========  ========  =====  ===========  ===========================
 
 n/a: the stage has no such figure. n/r: not read from this run's reports.
@@ -40,7 +43,9 @@ Rows from 26b0fb2 on are the post-tree repair read by a timing session of
 the database, one corner at a time, hold at the fast corner. (a) is the
 routed database with the extraction held in the timer's memory, which
 leaves out coupling capacitance and reads setup far better than sign-off.
-(b) is the hold margin that the repair reached on the estimate. The DRC
+(b) is the hold margin that the repair reached on the estimate. (c) is
+``signoff run --only slack,electrical`` on the final layout of trial v1,
+with the working tree of d207167 and the fitted wire model. The DRC
 column of route rows counts the router's violations, that of the sign-off
 row the kit's deck.
 The clock-tree row is the stage report, which ORFS writes before the
