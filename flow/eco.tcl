@@ -10,9 +10,10 @@ source $::env(RCB_SDC)
 set_propagated_clock [all_clocks]
 
 # Parasitics
-# The extraction is written out and read back, since the timer reads the
-# coupling capacitance only from a parasitics file.
-proc rcb_read_parasitics {} {
+# The extraction runs in a session of its own on the written database,
+# because extract_parasitics drops the router's patches from the database
+# it runs on, and the timer reads coupling capacitance only from a file.
+proc rcb_read_parasitics {odb} {
   if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
     read_spef -corner slow $::env(ECO_SPEF_SLOW)
     read_spef -corner fast $::env(ECO_SPEF_FAST)
@@ -20,13 +21,14 @@ proc rcb_read_parasitics {} {
     return
   }
   set spef $::env(RESULTS_DIR)/5_4_eco.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  file delete $spef
+  exec env ECO_EXTRACT_ODB=$odb ECO_EXTRACT_SPEF=$spef \
+    $::env(OPENROAD_EXE) -no_splash -no_init -exit -threads 1 $::env(RCB_FLOW)/eco_extract.tcl \
+    > $::env(LOG_DIR)/5_4_eco_extract.log 2>@1
   read_spef $spef
-  puts "eco: parasitics extracted with $::env(RCX_RULES) and read from $spef"
+  puts "eco: parasitics extracted from $odb with $::env(RCX_RULES)"
 }
-rcb_read_parasitics
+rcb_read_parasitics $::env(RESULTS_DIR)/5_route.odb
 
 # Worst slack in ns; the timer gives seconds.
 proc rcb_slacks {} {
@@ -43,7 +45,7 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.02}]
 if {$setup >= $setup_margin && $hold >= $hold_margin} {
   puts "eco: no violation, the routed database is kept"
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco.odb
   exit
 }
 
@@ -141,8 +143,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-rcb_read_parasitics
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+rcb_read_parasitics $::env(RESULTS_DIR)/5_4_eco.odb
 lassign [rcb_slacks] setup hold
 puts [format "eco: after, setup %.3f ns, hold %.3f ns" $setup $hold]
 report_tns
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
