@@ -11,6 +11,35 @@ set ::clock_tree_built 1
 source $::env(RCB_SDC)
 estimate_parasitics -placement
 
+# Leaf buffers of sg13g2_buf_2 and _4 left some clock pins at 204 ps at the
+# typical corner, against sign-off's 150 ps. The driver of every clock pin
+# whose edge is slower than 0.20 ns (slow corner, about 0.125 ns typical)
+# gets the next size up, twice at most.
+set rcb_next_size {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
+for {set round 1} {$round <= 2} {incr round} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= 0.20} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      if {[dict exists $rcb_next_size [get_property $cell ref_name]]} {
+        dict set drivers [get_full_name $cell] $cell
+      }
+    }
+  }
+  puts "post_cts: round $round, [dict size $drivers] clock buffers sized up"
+  if {[dict size $drivers] == 0} {
+    break
+  }
+  dict for {name cell} $drivers {
+    replace_cell $cell [lindex [get_lib_cells */[dict get $rcb_next_size [get_property $cell ref_name]]] 0]
+  }
+  estimate_parasitics -placement
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -5,6 +5,14 @@
 
 set -u
 cd "$(dirname "$0")/.."
+
+# Magic stops with a segmentation fault in the LVS extraction when HOME is
+# not set, so a clean environment gets one inside the build folder.
+if [ -z "${HOME:-}" ]; then
+    export HOME=$PWD/build/home
+fi
+mkdir -p "$HOME"
+
 logs=build/signoff-steps
 mkdir -p "$logs"
 summary=$logs/summary.txt
