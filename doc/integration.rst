@@ -135,23 +135,23 @@ gives each clock, the hold allowance of the outputs and the derate margins
 of the port paths (section 9). The figures of the delivered set are given
 below.
 
-.. table:: Check figures of the delivered set, final layout of run c5 (commit 9af83a8)
+.. table:: Check figures of the delivered set, final layout of run c6 (commit f62ff2d)
 
    ==================================  ============  ============  ============
    Figure                              slow          typ           fast
    ==================================  ============  ============  ============
-   Largest port difference (ns)        0.0066        0.0062        0.0060
-   Output hold allowance (ns)          0.0001        0.0000        0.0000
-   Derate margin, input setup (ns)     0.2686        0.1736        0.1179
-   Derate margin, input hold (ns)      0.2099        0.1340        0.0928
-   clk insertion delay (ns)            0.884-2.642   0.589-1.730   0.426-1.193
-   reg_clk insertion delay (ns)        0.668-0.733   0.429-0.479   0.299-0.329
+   Largest port difference (ns)        0.0069        0.0068        0.0080
+   Output hold allowance (ns)          0.0000        0.0000        0.0000
+   Derate margin, input setup (ns)     0.2647        0.1690        0.1121
+   Derate margin, input hold (ns)      0.2523        0.1590        0.1073
+   clk insertion delay (ns)            1.172-3.958   0.752-2.498   0.509-1.661
+   reg_clk insertion delay (ns)        0.619-0.776   0.397-0.493   0.268-0.335
    ==================================  ============  ============  ============
 
-The views were written from the layout of run c5 by ``make handoff`` on the
-working tree, and each passed its check at all 178 port checks. That layout
-misses setup inside the block at the slow corner (see the README), which
-the views do not show, since they model the ports alone.
+The views were written from the layout of run c6 by ``make handoff`` in the
+clone of that run, and each passed its check at all 178 port checks. That
+layout meets setup and hold inside the block at every corner, and misses
+the clock-pin slew limit at the typical corner on 20 pins (see the README).
 
 3. Pins
 =======
@@ -210,18 +210,19 @@ one start candidate open. Its report is delivered as ``rcb_power.txt``,
 and ``make handoff`` stops if the report is older than the final layout.
 The report gives the standard cells and the SRAM macros apart, as below.
 
-.. table:: Power at the typical corner, final layout of run c5 (commit 9af83a8)
+.. table:: Power at the typical corner, final layout of run c6 (commit 5d87eac)
 
    ==============  ====================  ==================
    Run             Standard cells (mW)   SRAM macros (mW)
    ==============  ====================  ==================
-   Full load       21.878                13.553
-   Idle            4.800                 0.098
-   One start       15.669                12.002
+   Full load       14.796                13.553
+   Idle            2.144                 0.098
+   One start       10.066                12.002
    ==============  ====================  ==================
 
-The idle and one-start ratios (21.9% and 71.6%) miss the specification's 15%
-and 65%. The clock tree draws 7.550 mW at full load and 1.716 mW when idle.
+The idle ratio (14.5%) meets the specification's 15%, and the one-start
+ratio (68.0%) misses its 65%. The clock tree draws 2.911 mW at full load and
+0.671 mW when idle.
 
 5. Clocks
 =========
@@ -264,19 +265,20 @@ on the final layout, with the insertion delay and skew of both trees. The
 lead lies inside the block, and the timing models already contain it. The
 required and measured leads are given below.
 
-.. table:: SRAM clock lead before the register mean, final layout of run c5
+.. table:: SRAM clock lead before the register mean, final layout of run c6
 
    ========  ==========  ==========
    Corner    Required    Measured
    ========  ==========  ==========
-   slow      0.80 ns     1.279 ns
-   fast      0.35 ns     0.556 ns
+   slow      0.80 ns     1.147 ns
+   fast      0.35 ns     0.454 ns
    ========  ==========  ==========
 
-On the same layout the clk insertion delay is 2.398 ns at the slow corner
-and 1.048 ns at the fast corner, and the register arrivals spread over
-0.543 ns and 0.241 ns. The reg_clk insertion delay is 0.774 ns at the slow
-corner.
+On the same layout the clk insertion delay is 3.460 ns at the slow corner
+and 1.363 ns at the fast corner, and the register arrivals spread over
+1.538 ns and 0.570 ns. The tree is built of sg13g2_buf_2 and sg13g2_buf_4,
+which keeps its power low at the cost of a longer insertion delay. The
+reg_clk insertion delay is 0.824 ns at the slow corner.
 
 6. Resets and crossings
 =======================

@@ -514,10 +514,9 @@ table below gives the derivation.
 The width is a multiple of the 0.48 um site. The rows fill 328 x 3.78 um =
 1,239.84 um of the core height, so they hold 2,314,434 um2.
 
-On the final layout of run c5 the cells and macros fill 60.7% of the rows
-(1,405,319 um2), above the 56% of the derivation, because the hold margin of
-0.4 ns that the flow repairs to before routing added 7.3% of area. The
-outline stays frozen while that margin stands in for the last hold repairs.
+On the final layout of run c6 the cells and macros fill 57.2% of the rows
+(1,323,925 um2). The 1.1 points above the derivation are the hold buffers
+of the 0.25 ns margin that the flow repairs to before routing.
 
 The banks stand in two rows that face a central channel with their pin
 edges, in two columns against the east core edge. Banks 0 and 1 stand against

@@ -112,8 +112,74 @@ detailed router read 391,871 guides and still began at 312,374 violations,
 as in c3 and c5, and was stopped after 10 minutes at 307,547. The cause is
 not known; the router appears to route every net again in a new session.
 
-6. What failed or went unchecked
+6. Run c6
+=========
+
+Run c6 is ``make signoff`` in a clean clone of 5d87eac with an empty HOME,
+on 8 threads (the first attempt, at a6ffc04, stopped after 93 s because ODB
+refuses a connection to the dont_touch scan_out buffers). The flow reached
+GDS in 73 minutes::
+
+   global route   setup +0.246 ns, hold +0.250 ns, overflow 0, 57% utilization
+   clock tree     221 delay buffers, 2,795 hold buffers (+5.3% area)
+   route          0 router violations, antenna rounds of 115 and 7 diodes
+   eco            setup 0.931 ns, hold 0.111 ns on its own extraction: kept
+
+Sign-off of that layout failed routing with 8,099 Metal2, 1,087 Metal3 and
+477 Metal4 minimum-area errors and a crash of the LVS extraction. The ECO
+stage had written the database back after extract_parasitics, which drops
+the router's patches (sign-off notes that no wire had a patch). The run was
+stopped, the ECO stage changed to extract in a session of its own and to
+copy the routed database when nothing misses (11db584), the routed database
+of c6 restored from its saved copy, and ``make signoff`` run again in the
+same clone at f62ff2d, which repeats the ECO and final stages and every
+check. Its results are given below.
+
+.. table:: Sign-off of run c6 after the re-finish
+
+   ===========  ==========================================================
+   Check        Result
+   ===========  ==========================================================
+   slack        pass: setup +0.732 ns (slow, func), hold +0.093 ns (fast)
+   electrical   pass: slew, capacitance, fanout and port buffers
+   routing      pass
+   clocks       open: clock-pin slew 203.7 ps at typical on 20 pins
+   lvs          error: Magic stopped with a segmentation fault
+   drc          not finished when this was recorded (one extra rule set had run 100 minutes)
+   ===========  ==========================================================
+
+Every other check passed (design, size, structure, placement, bench,
+antenna, crossings, grid, equiv, parasitics, corners, macros, coverage,
+constrained, sdc, exceptions, mutants, gatesim, power, ir, rtl). Magic's
+LVS extraction stops with a segmentation fault whenever HOME is unset, as
+in this clone, and runs to the end with HOME set. ``signoff run --only lvs``
+with HOME set on the same layout passed all 11 items in 809 s, and
+``scripts/signoff.sh`` now sets HOME itself.
+
+The project's own steps were run on the same layout in the clone while
+sign-off ran: scan-sim, xcheck, xcheck-rtl, the floorplan and scan check
+(57.2% of the rows), gds-layers, clock-report and handoff passed, and
+power-final failed on the one-start ratio::
+
+   workload  14.796 mW
+   idle      2.144 mW  14.5% of workload (limit 15%)
+   onestart  10.066 mW  68.0% of workload (limit 65%)
+   gated     4368 of 4438 flops, 98.4% (limit 90%)
+
+The clock-pin slew at the typical corner is a sign-off rule that the
+tree of sg13g2_buf_2 and _4 breaks behind weak leaf buffers. A tree of
+sg13g2_buf_4 and _8 met it on the placement of c6 (105 ps estimated) but
+put idle power at 16.6%. ``flow/post_cts.tcl`` now sizes up only the leaf
+buffers whose clock pins are slow, 9 on the placement of c6, which gave
+123 ps with the power ratios unchanged (12.1% and 66.9% estimated at the
+tree). No routed run has that change yet.
+
+
+7. What failed or went unchecked
 ================================
+
+* The flow stages up to routing of c6 were not rebuilt after the ECO fix,
+  since the fix touches only the stage after them.
 
 * The ECO stage still does not converge, and stands in ``signoff/pending``.
 

@@ -36,6 +36,9 @@ the flow's design area (cells and macros).
    3      d207167 1,867 x 1,244        global route +0.30     0        +0.15 (b)  0         n/a    1,282,854    2026-12-25-wire-model
    3      d207167 1,867 x 1,244        route        n/r       n/r      n/r        n/a       0      1,283,453    2026-12-25-wire-model
    3      d207167 1,867 x 1,244        sign-off (c) +0.69     0        +0.018     n/a       n/r    1,283,453    2026-12-25-wire-model
+   3      5d87eac 1,867 x 1,244        global route +0.25     0        +0.25 (b)  0         n/a    1,323,261    2026-12-25-wire-model
+   3      5d87eac 1,867 x 1,244        route        n/r       n/r      n/r        n/a       0      1,323,925    2026-12-25-wire-model
+   3      f62ff2d 1,867 x 1,244        sign-off     +0.73     0        +0.093     n/a       n/r        1,323,925    2026-12-25-wire-model
    =====  ======  ===================  ===========  ========  =======  =========  ========  =====  ===========  ===========================
 
 n/a: the stage has no such figure. n/r: not read from this run's reports.

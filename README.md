@@ -14,62 +14,65 @@ two-port SRAM holds the previous subframe. The specification is
 
 ![Routed layout at BINS = 3](doc/images/rcb_routed.png)
 
-The picture (`make layout-image`) shows the final layout of run c5 (commit
-9af83a8, `runs/2026-12-25-first-pass.rst`): banks 0 and 1 along the north
+The picture (`make layout-image`) shows the final layout of run c6 (commit
+5d87eac, `runs/2026-12-25-wire-model.rst`): banks 0 and 1 along the north
 edge, bank 2 on the south edge, the RE buffer at the west end of the channel,
 and the standard cells and fill (green) in the channel.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen (commit 0269cc9, BINS =
-3). `make signoff` from a clean checkout of commit 9af83a8 (run c5) built the
-level to GDS, ran `signoff run signoff/rcb.toml` in both modes and the
-project's own steps, in 176 minutes. The verdict is SIGNOFF FAIL: 26 checks
-pass, and `slack`, `electrical` and `record` fail (`record` has no reference
-row yet). The own steps for the clock report, the GDS layer check and the
-power on the final layout were committed after that clone was taken, so
-they failed there as missing targets and were run from this tree on the
-results of c5 (`runs/2026-12-25-first-pass.rst`). The block is one flat level, so the timing that sign-off reports is flat
-timing of the whole block. The table gives the
-targets of the specification against the measured figures and the run that
-gave each.
+3). `make signoff` from a clean checkout of commit 5d87eac (run c6) built the
+level to GDS, ran `signoff run signoff/rcb.toml --record` in both modes and
+the project's own steps.
+
+When this was recorded every check but `drc` had ended: `slack`, `electrical` and `routing` pass, `clocks` is open on the clock-pin slew at the typical corner, and `lvs` stopped with a fault of Magic when HOME is unset, which a rerun of `signoff run --only lvs` with HOME set on the same layout cleared (11 of 11 items). The routed database of that run lost its router patches in the ECO stage, so the level was finished and signed off again in the same clone at commit f62ff2d after the fix, as `runs/2026-12-25-wire-model.rst` records. The block is one flat
+level, so the timing that sign-off reports is flat timing of the whole
+block. The table
+gives the targets of the specification against the measured figures and the
+run that gave each.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput, 432-RE subframes | at most 1,400 cycles | 1,313 cycles | bench run `workload`, sign-off `bench`, run c5 |
+| Throughput, 432-RE subframes | at most 1,400 cycles | 1,313 cycles | bench run `workload`, sign-off `bench`, run c6 |
 | Update, last RE to first rotated RE | at most 28 cycles | 24 cycles | sequencer schedule in simulation, commit 34cabad |
-| Size | about 31,000 cells | 44,338 synthesized cells (signoff `size`), 57,858 placed cells without fill | run c5 |
-| Outline | 56% at about 1.5:1 | core 1,867.20 x 1,243.62 um, die 1,887.20 x 1,263.62 um; 60.7% of the rows | specification section 8; `make clock-report`, run c5 |
-| Setup, clk, slow corner, func | met | -3.464 ns, 88 endpoints, TNS -71.1 ns | sign-off `slack`, run c5 |
-| Hold, every corner and mode | met | met | sign-off `slack`, run c5 |
-| Shift mode | met | met | sign-off `slack`, run c5 |
-| SRAMs clocked early | at least 0.80 ns slow, 0.35 ns fast | 1.279 ns slow, 0.556 ns fast (smallest) | `make clock-report`, run c5 |
-| clk insertion delay and spread | recorded | 2.398 ns, 0.543 ns (slow); 1.048 ns, 0.241 ns (fast) | `make clock-report`, run c5 |
-| Idle power | at most 15% of full load | 21.9% (4.800 of 21.878 mW) | `make power-final`, typical, run c5 |
-| One-start power | at most 65% of full load | 71.6% (15.669 mW) | `make power-final`, typical, run c5 |
-| Flops behind clock gates | at least 90% | 98.4% (4,368 of 4,438) | `make power-final`, run c5 |
-| Idle operands | none toggling | none in the three runs | `make power-final`, run c5 |
-| IR drop | at most 3% | passes | sign-off `ir`, run c5 |
-| Coverage | 90% of lines and branches | 99.4% and 99.4% | sign-off `coverage`, commit 4a39755 |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30, 17 of 20 | sign-off `mutants`, commit 4a39755 |
-| Scan | 8 chains within one flop | 555 x 6, 554 x 2, one lockup latch, shift simulation passes | `make scan-sim`, run c5 |
-| DRC, LVS, antennas, routing | clean | pass (DRC with the extra rules, 93 minutes) | sign-off, run c5 |
-| No TopMetal2 shape | none | none | `make gds-layers`, run c5 |
+| Size | about 31,000 cells | 44,338 synthesized cells, 56,059 placed cells without fill | run c6 |
+| Outline | 56% at about 1.5:1 | core 1,867.20 x 1,243.62 um, die 1,887.20 x 1,263.62 um; 57.2% of the rows | specification section 8; `make clock-report`, run c6 |
+| Setup, clk, slow corner, func | met | +0.732 ns | sign-off `slack`, run c6 |
+| Hold, every corner and mode | met | +0.093 ns (fast corner) | sign-off `slack`, run c6 |
+| Shift mode | met | setup +4.001 ns, hold +0.093 ns | sign-off `slack`, run c6 |
+| SRAMs clocked early | at least 0.80 ns slow, 0.35 ns fast | 1.147 ns slow, 0.454 ns fast (smallest) | `make clock-report`, run c6 |
+| clk insertion delay and spread | recorded | 3.460 ns, 1.538 ns (slow); 1.363 ns, 0.570 ns (fast) | `make clock-report`, run c6 |
+| Idle power | at most 15% of full load | 14.5% (2.144 of 14.796 mW) | `make power-final`, typical, run c6 |
+| One-start power | at most 65% of full load | 68.0% (10.066 mW) | `make power-final`, typical, run c6 |
+| Flops behind clock gates | at least 90% | 98.4% (4,368 of 4,438) | `make power-final`, run c6 |
+| Idle operands | none toggling | none in the three runs | `make power-final`, run c6 |
+| Clock-pin slew, typical corner | at most 150 ps (sign-off) | 203.7 ps on 20 of 4,439 pins | sign-off `clocks`, run c6 |
+| IR drop | at most 3% | passes | sign-off `ir`, run c6 |
+| Coverage | 90% of lines and branches | 99.4% and 99.4% | sign-off `coverage`, commit 4a39755; passes in run c6 |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30, 17 of 20 | sign-off `mutants`, commit 4a39755; passes in run c6 |
+| Scan | 8 chains within one flop | 555 x 6, 554 x 2, one lockup latch, shift simulation passes | `make scan-sim`, run c6 |
+| Routing, antennas, LVS | clean | pass (LVS with HOME set, see below) | sign-off, run c6 |
+| DRC | clean | not finished when recorded; pass in run c5 | sign-off `drc`, run c6 |
+| No TopMetal2 shape | none | none | `make gds-layers`, run c6 |
 
-Closed: the RTL freeze and the outline, the clock trees with the SRAMs clocked
-early, routing without overflow or router violation, antennas, GDS, DRC, LVS,
-hold in both modes, IR drop, the scan chains and their shift simulation, the
-four-state reset check, coverage in CI, and the hand-off views.
+Closed: the RTL freeze and the outline, setup and hold in both modes at
+every corner, the slew, capacitance and port-buffer limits, the clock trees
+with the SRAMs clocked early, routing without overflow or router violation,
+antennas, GDS, the idle power ratio, the scan chains and their shift
+simulation, the four-state reset check, coverage in CI, and the hand-off
+views.
 
-Open, each with its figure and cause in `signoff/pending`: setup at the slow
-corner, the slew and capacitance limits of a few SRAM pins and the buffers of
-the scan outputs, both power ratios, and the ECO stage, which does not yet
-converge on a routed database. The cause of the setup and electrical misses
-is the wire model. The flow repairs against estimates that leave out the
-coupling capacitance that sign-off's extraction carries, so the loads on the
-lane logic are two to five times what the flow saw (`runs/2026-12-25-first-pass.rst`,
-section 5). The hold margin of 0.4 ns, which stands in for the ECO, adds 7%
-of area and puts the layout at 60.7% against the 56% of the outline.
+Open, each with its figure and cause in `signoff/pending`: the clock-pin
+slew at the typical corner (203.7 ps on 20 of 4,439 pins against 150 ps,
+with a fix in `flow/post_cts.tcl` that no routed run has yet), the one-start
+power ratio (68.0% against 65%), the ECO stage, whose detailed route does
+not converge on a routed database, and the locked cell count, which is
+twice the specification's estimate. The setup miss of the first pass came
+from the flow's wire model, which read long nets at about half their
+extracted load. The flow now reads layer RC fitted to the sign-off
+extraction (`make wire-model`, `flow/layer_rc.tcl`), and the clock tree is
+built of small buffers for power (`runs/2026-12-25-wire-model.rst`).
 
 ## Using the repository
 
@@ -88,6 +91,7 @@ Yosys, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit
 | `make clock-report` | Utilization, clock insertion delay, spread, slew and the SRAM clock lead, each corner and mode |
 | `make gds-layers` | Fails on any TopMetal2 shape in the GDS |
 | `make power-final` | Power at the typical corner on the final netlist with the flow's SPEF: both ratios, gated flops, idle operands |
+| `make wire-model` | Fits the flow's layer RC to sign-off's extraction of the final layout |
 | `make handoff` | GDS, LEF, Liberty for slow, typical and fast (one corner a session), netlist, SPEF, SDC of both modes and the power report, in `build/handoff/` |
 | `make bench` | The twelve testbench runs under Verilator |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
