@@ -145,10 +145,11 @@ check. Its results are given below.
    routing      pass
    clocks       open: clock-pin slew 203.7 ps at typical on 20 pins
    lvs          error: Magic stopped with a segmentation fault
-   drc          not finished when this was recorded (one extra rule set had run 100 minutes)
+   drc          pass, 3 of 3 items in 7,334 s
    ===========  ==========================================================
 
-Every other check passed (design, size, structure, placement, bench,
+The verdict was SIGNOFF FAIL, 26 checks passing, lvs failed and clocks
+open. Every other check passed (design, size, structure, placement, bench,
 antenna, crossings, grid, equiv, parasitics, corners, macros, coverage,
 constrained, sdc, exceptions, mutants, gatesim, power, ir, rtl). Magic's
 LVS extraction stops with a segmentation fault whenever HOME is unset, as

@@ -15,9 +15,9 @@ the flow's design area (cells and macros).
 
 .. table:: Runs
 
-   =====  ======  ===================  ===========  ========  =======  =========  ========  =====  ===========  ===========================
+   =====  ======= ===================  ===========  ========  =======  =========  ========  =====  ===========  ===========================
    BINS   Commit  Core (um)            Stage        WNS (ns)  TNS      Hold (ns)  Overflow  DRC    Area (um2)   Record
-   =====  ======  ===================  ===========  ========  =======  =========  ========  =====  ===========  ===========================
+   =====  ======= ===================  ===========  ========  =======  =========  ========  =====  ===========  ===========================
    4      97cbe43 1,915 x 1,277        placement    +0.44     0        -0.60      n/a       n/a    1,483,244    2026-12-24-trial-place
    4      a391842 2,046 x 1,364        placement    +0.55     0        -0.60      n/a       n/a    1,495,570    2026-12-24-trial-place
    3      a391842 1,915 x 1,277        placement    +0.38     0        -0.60      n/a       n/a    1,220,000    2026-12-24-trial-place
@@ -38,8 +38,8 @@ the flow's design area (cells and macros).
    3      d207167 1,867 x 1,244        sign-off (c) +0.69     0        +0.018     n/a       n/r    1,283,453    2026-12-25-wire-model
    3      5d87eac 1,867 x 1,244        global route +0.25     0        +0.25 (b)  0         n/a    1,323,261    2026-12-25-wire-model
    3      5d87eac 1,867 x 1,244        route        n/r       n/r      n/r        n/a       0      1,323,925    2026-12-25-wire-model
-   3      f62ff2d 1,867 x 1,244        sign-off     +0.73     0        +0.093     n/a       n/r        1,323,925    2026-12-25-wire-model
-   =====  ======  ===================  ===========  ========  =======  =========  ========  =====  ===========  ===========================
+   3      f62ff2d 1,867 x 1,244        sign-off     +0.73     0        +0.093     n/a       0      1,323,925    2026-12-25-wire-model
+   =====  ======= ===================  ===========  ========  =======  =========  ========  =====  ===========  ===========================
 
 n/a: the stage has no such figure. n/r: not read from this run's reports.
 Rows from 26b0fb2 on are the post-tree repair read by a timing session of

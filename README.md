@@ -26,17 +26,17 @@ The design is **not signed off**. The RTL is frozen (commit 0269cc9, BINS =
 level to GDS, ran `signoff run signoff/rcb.toml --record` in both modes and
 the project's own steps.
 
-When this was recorded every check but `drc` had ended: `slack`,
-`electrical` and `routing` pass, `clocks` is open on the clock-pin slew at
-the typical corner, and `lvs` stopped with a fault of Magic when HOME is
-unset, which a rerun of `signoff run --only lvs` with HOME set on the same
-layout cleared (11 of 11 items). The routed database of that run lost its
-router patches in the ECO stage, so the level was finished and signed off
-again in the same clone at commit f62ff2d after the fix, as
-`runs/2026-12-25-wire-model.rst` records. The block is one flat level, so
-the timing that sign-off reports is flat timing of the whole block. The
-table gives the targets of the specification against the measured figures
-and the run that gave each.
+The verdict is SIGNOFF FAIL with 26 checks passing. `slack`, `electrical`,
+`routing` and `drc` pass, `clocks` is open on the clock-pin slew at the
+typical corner, and `lvs` failed on a fault of Magic, which stops whenever
+HOME is unset. A rerun of `signoff run --only lvs` with HOME set on the same
+layout passed 11 of 11 items, and `make signoff` now sets HOME. The routed
+database of that run lost its router patches in the ECO stage, so the level
+was finished and signed off again in the same clone at commit f62ff2d after
+the fix, as `runs/2026-12-25-wire-model.rst` records. The block is one flat
+level, so the timing that sign-off reports is flat timing of the whole
+block. The table gives the targets of the specification against the measured
+figures and the run that gave each.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -59,7 +59,7 @@ and the run that gave each.
 | Mutants | 26 of 30 and 14 of 20 | 26 of 30, 17 of 20 | sign-off `mutants`, commit 4a39755; passes in run c6 |
 | Scan | 8 chains within one flop | 555 x 6, 554 x 2, one lockup latch, shift simulation passes | `make scan-sim`, run c6 |
 | Routing, antennas, LVS | clean | pass (LVS in a rerun with HOME set) | sign-off, run c6 |
-| DRC | clean | not finished when recorded; pass in run c5 | sign-off `drc`, run c6 |
+| DRC | clean | pass (3 of 3 items, 7,334 s) | sign-off `drc`, run c6 |
 | No TopMetal2 shape | none | none | `make gds-layers`, run c6 |
 
 Closed: the RTL freeze and the outline, setup and hold in both modes at
