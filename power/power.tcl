@@ -28,6 +28,10 @@ foreach line [split $text "\n"] {
         continue
     }
     if {[get_pins -quiet $listed] ne ""} {
+        # The dummy loads of the clock tree leave their outputs unconnected.
+        if {[[sta::sta_to_db_pin [get_pins $listed]] getNet] eq "NULL"} {
+            continue
+        }
         set net [get_nets -quiet -of_objects [get_pins $listed]]
     } elseif {[get_ports -quiet $listed] ne ""} {
         set net [get_nets -quiet $listed]
@@ -72,16 +76,9 @@ close $figures
 
 # Instance names keep the RTL hierarchy, so the first level names the unit
 # and, inside a bin, the second level names its lane, phasor or bank port.
-set scene [sta::cmd_scene]
-array set unit_power {}
-foreach cell [get_cells *] {
-    if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
-        continue
-    }
-    set path [split [get_full_name $cell] /]
-    if {[regexp {^clk(buf|load)} [lindex $path 0]]} {
-        set unit "clock tree"
-    } elseif {[llength $path] == 1} {
+proc rcb_unit_of {name} {
+    set path [split $name /]
+    if {[llength $path] == 1} {
         set unit "top level"
     } elseif {[string match g_bin* [lindex $path 0]] && [llength $path] > 2} {
         set unit [join [lrange $path 0 1] /]
@@ -89,6 +86,54 @@ foreach cell [get_cells *] {
         set unit [lindex $path 0]
     }
     regsub -all {\[[0-9]+\]} $unit {[*]} unit
+    return $unit
+}
+
+# Cells of the clock network: the tree builder's buffers, dummy loads and
+# delay buffers, and the buffers of the SRAM clock branch.
+proc rcb_is_clock_cell {name} {
+    return [regexp {^(clkbuf|clkload|delaybuf|clk_macro_buf)} $name]
+}
+
+# A clock network cell is charged to the unit of the clock gate that drives
+# its branch, found by walking up through the clock network cells, or to the
+# trunk when no gate lies above it, so that the report shows which branches
+# run in each run.
+proc rcb_clock_branch {cell} {
+    set cur $cell
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set input [get_pins -quiet -of_objects $cur -filter "direction==input"]
+        if {[llength $input] != 1} {
+            return "clock tree, trunk"
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            return "clock tree, trunk"
+        }
+        set above [get_cells -of_objects $driver]
+        if {[string match *gcp* [get_property $above ref_name]]} {
+            return "clock tree, [rcb_unit_of [get_full_name $above]]"
+        }
+        if {![rcb_is_clock_cell [get_full_name $above]]} {
+            return "clock tree, trunk"
+        }
+        set cur $above
+    }
+    error "power: the clock branch of [get_full_name $cell] is deeper than 64 cells"
+}
+
+set scene [sta::cmd_scene]
+array set unit_power {}
+foreach cell [get_cells *] {
+    if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+        continue
+    }
+    set name [get_full_name $cell]
+    if {[rcb_is_clock_cell $name]} {
+        set unit [rcb_clock_branch $cell]
+    } else {
+        set unit [rcb_unit_of $name]
+    }
     set total [lindex [sta::instance_power $cell $scene] 3]
     if {[info exists unit_power($unit)]} {
         set unit_power($unit) [expr {$unit_power($unit) + $total}]

@@ -196,11 +196,13 @@ def main():
     lines.append("")
 
     lines.append("Standard-cell power by unit, in mW and as a share of the workload total, is")
-    lines.append("given below. Clock tree holds the buffers of the clock tree synthesis, and")
-    lines.append("top level the repair buffers and the glue that synthesis placed outside the")
-    lines.append("units.")
+    lines.append("given below. Clock tree rows hold the buffers, dummy loads and delay")
+    lines.append("buffers of the clock tree and of the SRAM clock branch: each under the unit")
+    lines.append("whose clock gate drives its branch, or under trunk where no gate lies above")
+    lines.append("it. Top level holds the repair buffers and the glue that synthesis placed")
+    lines.append("outside the units.")
     lines.append("")
-    lines.append(f"{'Unit':<28}" + "".join(f"{run:>18}" for run in RUNS))
+    lines.append(f"{'Unit':<40}" + "".join(f"{run:>18}" for run in RUNS))
     names = sorted(set().union(*(units[run] for run in RUNS)))
     for name in names:
         cells = []
@@ -208,7 +210,7 @@ def main():
             value = units[run].get(name, 0.0)
             share = value / totals["workload"] if totals["workload"] > 0 else 0.0
             cells.append(f"{value * 1e3:>10.3f} {share:>6.1%}")
-        lines.append(f"{name:<28}" + " ".join(f"{cell:>17}" for cell in cells))
+        lines.append(f"{name:<40}" + " ".join(f"{cell:>17}" for cell in cells))
     lines.append("")
 
     if totals["workload"] <= 0:
