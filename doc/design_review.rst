@@ -34,10 +34,10 @@ a sign-off check fails as planned.
    R4    Leaf gates clocked every cycle, about 500 ungated flops and     high      Two-level gating, per-slot bank halves and phases, a power       Power script on the three runs at trial
          shared bank registers give idle 36% and one start 78%                     budget, estimate on the first placed design                      placement and every full pass
    R5    Shared capture registers toggle idle adders and multipliers     high      Read and write data split and gated by slot, own stream          Power script operand-toggle check on all
-         (closed slot's read half, stream reads, one port-B capture)               capture, two port-B captures, energy only when streaming          three runs
+         (closed slot's read half, stream reads, one port-B capture)               capture, two port-B captures, energy only when streaming         three runs
    R6    Macro input hold is 1.05 ns on A_DIN and A_BM at slow; a        medium    Macros clocked at least 0.8 ns (slow) and 0.35 ns (fast) early,  Sign-off hold at slow and fast; measured
          0.5 ns clock advance leaves 0.15 to 0.25 ns of hold missed                room for hold buffers at the pin edges                           clock advance in the full-pass record
-   R7    A subframe of another length reads stale bank words and         medium    N latched at subframe 0; any other length or a missing or       Bench run framing
+   R7    A subframe of another length reads stale bank words and         medium    N latched at subframe 0; any other length or a missing or        Bench run framing
          differences REs two subframes apart                                       extra flag is a framing error with a stated outcome
    R8    Phase and frequency saturate at +/-500 Hz instead of wrapping   medium    Estimate, bin frequencies and phases wrap modulo 2^16            Bench run wrap
    R9    A hard blockage over the south pin window pushes the register   low       Pin windows are exempt from the gap blockages                    Floorplan check on the placed design
@@ -51,7 +51,7 @@ a sign-off check fails as planned.
    R12   A core reset while reg_req is still held after reg_ack makes    high      Crossing request withdrawn when the acknowledge is captured;     Bench run reset_core
          the core perform an acknowledged write again                              minimum reset of 200 ns lets the withdrawal reach the core
    R13   One shared RE broadcast register moves the multiplier           high      One RE operand register per slot, clocked only while the slot    Power script operand-toggle check on the
-         operands of a closed slot 432 times a subframe                            is open                                                           one-start run
+         operands of a closed slot 432 times a subframe                            is open                                                          one-start run
    ====  ==============================================================  ========  ===============================================================  =========================================
 
 2. Checked and found sound

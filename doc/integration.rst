@@ -44,7 +44,7 @@ listed below with their source.
    rcb_func.sdc         Functional constraints, written on the final layout        ``write_sdc``, slow and fast corners
    rcb_shift.sdc        Scan shift constraints, written on the final layout        ``write_sdc``, slow and fast corners
    rcb_check_*.txt      Each timing model against the layout at every data port    Check of section 2.5
-   rcb_power.txt        Power of the final layout at the typical corner             ``make power-final``
+   rcb_power.txt        Power of the final layout at the typical corner            ``make power-final``
    MANIFEST             SHA-256 of every file (``sha256sum -c MANIFEST``)
    ===================  =========================================================  ==========================================
 

@@ -79,35 +79,35 @@ Reserved bits read 0.
 
 .. table:: Register map
 
-   =======  =============  ====  ============  ==================================================
-   Address  Name           Type  Reset         Fields
-   =======  =============  ====  ============  ==================================================
-   0x00     ID             RO    0x5243_01BB   [31:16] 0x5243, [15:8] 0x01, [7:0] BINS
-   0x01     CTRL           WO    0             [0] START, [1] STOP (write 1; read 0)
-   0x02     STATUS         RO    0             [0] BUSY, [1] STREAMING, [2] SLOT0_OPEN,
-                                               [3] SLOT1_OPEN, [6:4] PHASE
-   0x03     EVENTS         W1C   0             [0] DETECT, [1] STREAM_DONE, [2] FRAME_ERROR,
-                                               [3] CONFIG_ERROR, [4] START_SKIPPED,
-                                               [5] SCREEN_ONLY, [6] WRITE_IGNORED,
-                                               [7] SEARCH_END
-   0x04     IRQ_ENABLE     RW    0             [7:0] one enable per EVENTS bit
-   0x05     LEVELS         RW    0x0000_6543   [3:0] l_0, [7:4] l_1, [11:8] l_2, [15:12] l_3
-   0x06     START_PERIOD   RW    0x0000_0008   [8:0] subframes between start candidates
-   0x07     BIN_STEP       RW    0x0000_0000   [15:0] half the bin spacing, phase units
-   0x08     THRESH0        RW    0             [23:0] threshold of level l_0
-   0x09     THRESH1        RW    0             [23:0] threshold of level l_1
-   0x0A     THRESH2        RW    0             [23:0] threshold of level l_2
-   0x0B     THRESH3        RW    0             [23:0] threshold of level l_3
-   0x0C     FRAME          RO    0             [8:0] N, [18:16] CAUSE
-   0x0D     SUBFRAME       RO    0             [15:0] subframes accepted in the search
-   0x0E     ESTIMATE       RO    0             [15:0] f, phase units per subframe
-   0x10+e   ENTRY0..3      RO    0             [15:0] start subframe s, [23:16] m,
-                                               [28] VALID, [29] HAS_SLOT, [30] SLOT
-   0x14+e   DETECT0..3     RO    0             [15:0] subframe of the pass, [17:16] level
-                                               index, [20:18] best bin, [28] VALID,
-                                               [29] HAS_SLOT, [30] SLOT, [31] STREAMED
-   0x18+e   DETECT_MAG0..3 RO    0             [23:0] mag(S) at the pass
-   =======  =============  ====  ============  ==================================================
+   =======  ==============  ====  ============  ==================================================
+   Address  Name            Type  Reset         Fields
+   =======  ==============  ====  ============  ==================================================
+   0x00     ID              RO    0x5243_01BB   [31:16] 0x5243, [15:8] 0x01, [7:0] BINS
+   0x01     CTRL            WO    0             [0] START, [1] STOP (write 1; read 0)
+   0x02     STATUS          RO    0             [0] BUSY, [1] STREAMING, [2] SLOT0_OPEN,
+                                                [3] SLOT1_OPEN, [6:4] PHASE
+   0x03     EVENTS          W1C   0             [0] DETECT, [1] STREAM_DONE, [2] FRAME_ERROR,
+                                                [3] CONFIG_ERROR, [4] START_SKIPPED,
+                                                [5] SCREEN_ONLY, [6] WRITE_IGNORED,
+                                                [7] SEARCH_END
+   0x04     IRQ_ENABLE      RW    0             [7:0] one enable per EVENTS bit
+   0x05     LEVELS          RW    0x0000_6543   [3:0] l_0, [7:4] l_1, [11:8] l_2, [15:12] l_3
+   0x06     START_PERIOD    RW    0x0000_0008   [8:0] subframes between start candidates
+   0x07     BIN_STEP        RW    0x0000_0000   [15:0] half the bin spacing, phase units
+   0x08     THRESH0         RW    0             [23:0] threshold of level l_0
+   0x09     THRESH1         RW    0             [23:0] threshold of level l_1
+   0x0A     THRESH2         RW    0             [23:0] threshold of level l_2
+   0x0B     THRESH3         RW    0             [23:0] threshold of level l_3
+   0x0C     FRAME           RO    0             [8:0] N, [18:16] CAUSE
+   0x0D     SUBFRAME        RO    0             [15:0] subframes accepted in the search
+   0x0E     ESTIMATE        RO    0             [15:0] f, phase units per subframe
+   0x10+e   ENTRY0..3       RO    0             [15:0] start subframe s, [23:16] m,
+                                                [28] VALID, [29] HAS_SLOT, [30] SLOT
+   0x14+e   DETECT0..3      RO    0             [15:0] subframe of the pass, [17:16] level
+                                                index, [20:18] best bin, [28] VALID,
+                                                [29] HAS_SLOT, [30] SLOT, [31] STREAMED
+   0x18+e   DETECT_MAG0..3  RO    0             [23:0] mag(S) at the pass
+   =======  ==============  ====  ============  ==================================================
 
 ``STATUS.PHASE`` is 0 when no search is active, 1 in the input pass (waiting
 for or receiving a subframe), 2 in the update, 3 in the coherent pass, 4 while

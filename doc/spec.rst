@@ -46,22 +46,22 @@ The units below form the data path from west to east. Each is one module in
 
 .. table:: Units
 
-   ==================  ==========  ==============================================
-   Unit                Module      Function
-   ==================  ==========  ==============================================
-   RE intake           rcb_input   Skid buffer, RE index, framing checks
-   RE buffer           rcb_sram_buf  Wrapper of RM_IHPSG13_2P_512x16_c2_bm_bist
-   Differential unit   rcb_diff    r(n,k) conj r(n-1,k), complex sum D(n)
-   Screen              rcb_screen  Running sums, threshold tests, winner, CORDIC
-   Phasor generator    rcb_phasor  Bin frequency, slot phases, cosine and sine
-   Lane                rcb_lane    Derotation, rounding, saturating add, energy
-   Bank port           rcb_bank    Read-modify-write, wrapper of the 512x64 bank
-   Sequencer           rcb_ctrl    Schedule, entries, slots, completions
-   Output unit         rcb_output  Best bin, bank read, combined RE stream
-   Register file       rcb_regs    Configuration, status, events, interrupt
-   Register port       rcb_regport reg_clk front end of the register crossing
+   ==================  ========================================  ==============================================
+   Unit                Module                                    Function
+   ==================  ========================================  ==============================================
+   RE intake           rcb_input                                 Skid buffer, RE index, framing checks
+   RE buffer           rcb_sram_buf                              Wrapper of RM_IHPSG13_2P_512x16_c2_bm_bist
+   Differential unit   rcb_diff                                  r(n,k) conj r(n-1,k), complex sum D(n)
+   Screen              rcb_screen                                Running sums, threshold tests, winner, CORDIC
+   Phasor generator    rcb_phasor                                Bin frequency, slot phases, cosine and sine
+   Lane                rcb_lane                                  Derotation, rounding, saturating add, energy
+   Bank port           rcb_bank                                  Read-modify-write, wrapper of the 512x64 bank
+   Sequencer           rcb_ctrl                                  Schedule, entries, slots, completions
+   Output unit         rcb_output                                Best bin, bank read, combined RE stream
+   Register file       rcb_regs                                  Configuration, status, events, interrupt
+   Register port       rcb_regport                               reg_clk front end of the register crossing
    Wrappers            rcb_clock_gate, rcb_sync, rcb_reset_sync
-   ==================  ==========  ==============================================
+   ==================  ========================================  ==============================================
 
 There is one ``rcb_phasor`` and one ``rcb_bank`` per bin, and two
 ``rcb_lane`` per bin (one per slot).

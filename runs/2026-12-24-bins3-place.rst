@@ -3,9 +3,9 @@
    2026-12-24-bins3-place.rst : BINS = 3 on the recomputed outline
    ==========================================================================
 
-=============================================
+===============================================
 BINS = 3 Placement, Clock Tree and Global Route
-=============================================
+===============================================
 
 1. Run
 ======

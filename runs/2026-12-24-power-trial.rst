@@ -3,9 +3,9 @@
    2026-12-24-power-trial.rst : power estimate on the trial placement
    ==========================================================================
 
-==================================
+=====================================
 Power Estimate on the Trial Placement
-==================================
+=====================================
 
 1. Run
 ======

@@ -15,31 +15,31 @@ the flow's design area (cells and macros).
 
 .. table:: Runs
 
-   =====  ======= ===================  ===========  ========  =======  =========  ========  =====  ===========  ===========================
-   BINS   Commit  Core (um)            Stage        WNS (ns)  TNS      Hold (ns)  Overflow  DRC    Area (um2)   Record
-   =====  ======= ===================  ===========  ========  =======  =========  ========  =====  ===========  ===========================
-   4      97cbe43 1,915 x 1,277        placement    +0.44     0        -0.60      n/a       n/a    1,483,244    2026-12-24-trial-place
-   4      a391842 2,046 x 1,364        placement    +0.55     0        -0.60      n/a       n/a    1,495,570    2026-12-24-trial-place
-   3      a391842 1,915 x 1,277        placement    +0.38     0        -0.60      n/a       n/a    1,220,000    2026-12-24-trial-place
-   3      40b7308 1,851 x 1,234        placement    +0.26     0        -0.60      n/a       n/a    1,219,951    2026-12-24-bins3-place
-   3      40b7308 1,851 x 1,234        clock tree   -0.48     -8.72    n/r        n/a       n/a    1,297,484    2026-12-24-bins3-place
-   3      40b7308 1,851 x 1,234        global route -0.05     -0.3     n/r        0         n/a    n/r          2026-12-24-bins3-place
-   3      6542e59 1,851 x 1,234        placement    +0.59     0        n/r        n/a       n/a    1,221,308    2026-12-24-power-trial
-   3      0269cc9 1,851 x 1,234        placement    +0.62     0        n/r        n/a       n/a    1,223,560    2026-12-24-power-trial
-   3      26b0fb2 1,851 x 1,234        clock tree   +0.33     0        +0.05      n/a       n/a    1,299,714    2026-12-25-first-pass
-   3      26b0fb2 1,851 x 1,234        global route +0.05     0        +0.05      0         n/a    1,301,622    2026-12-25-first-pass
-   3      26b0fb2 1,851 x 1,234        route        n/r       n/r      n/r        n/a       0      n/r          2026-12-25-first-pass
-   3      b898ad4 1,867 x 1,244        global route +0.18     0        n/r        0         n/a    n/r          2026-12-25-first-pass
-   3      b898ad4 1,867 x 1,244        route (a)    +2.07     0        -0.32      n/a       0      n/r          2026-12-25-first-pass
-   3      9af83a8 1,867 x 1,244        global route +0.01     0        +0.40 (b)  0         n/a    1,404,611    2026-12-25-first-pass
-   3      9af83a8 1,867 x 1,244        sign-off     -3.46     -71.11   met        n/a       0      1,405,319    2026-12-25-first-pass
-   3      d207167 1,867 x 1,244        global route +0.30     0        +0.15 (b)  0         n/a    1,282,854    2026-12-25-wire-model
-   3      d207167 1,867 x 1,244        route        n/r       n/r      n/r        n/a       0      1,283,453    2026-12-25-wire-model
-   3      d207167 1,867 x 1,244        sign-off (c) +0.69     0        +0.018     n/a       n/r    1,283,453    2026-12-25-wire-model
-   3      5d87eac 1,867 x 1,244        global route +0.25     0        +0.25 (b)  0         n/a    1,323,261    2026-12-25-wire-model
-   3      5d87eac 1,867 x 1,244        route        n/r       n/r      n/r        n/a       0      1,323,925    2026-12-25-wire-model
-   3      f62ff2d 1,867 x 1,244        sign-off     +0.73     0        +0.093     n/a       0      1,323,925    2026-12-25-wire-model
-   =====  ======= ===================  ===========  ========  =======  =========  ========  =====  ===========  ===========================
+   =====  ======= ===================  ============  ========  =======  =========  ========  =====  ===========  ===========================
+   BINS   Commit  Core (um)            Stage         WNS (ns)  TNS      Hold (ns)  Overflow  DRC    Area (um2)   Record
+   =====  ======= ===================  ============  ========  =======  =========  ========  =====  ===========  ===========================
+   4      97cbe43 1,915 x 1,277        placement     +0.44     0        -0.60      n/a       n/a    1,483,244    2026-12-24-trial-place
+   4      a391842 2,046 x 1,364        placement     +0.55     0        -0.60      n/a       n/a    1,495,570    2026-12-24-trial-place
+   3      a391842 1,915 x 1,277        placement     +0.38     0        -0.60      n/a       n/a    1,220,000    2026-12-24-trial-place
+   3      40b7308 1,851 x 1,234        placement     +0.26     0        -0.60      n/a       n/a    1,219,951    2026-12-24-bins3-place
+   3      40b7308 1,851 x 1,234        clock tree    -0.48     -8.72    n/r        n/a       n/a    1,297,484    2026-12-24-bins3-place
+   3      40b7308 1,851 x 1,234        global route  -0.05     -0.3     n/r        0         n/a    n/r          2026-12-24-bins3-place
+   3      6542e59 1,851 x 1,234        placement     +0.59     0        n/r        n/a       n/a    1,221,308    2026-12-24-power-trial
+   3      0269cc9 1,851 x 1,234        placement     +0.62     0        n/r        n/a       n/a    1,223,560    2026-12-24-power-trial
+   3      26b0fb2 1,851 x 1,234        clock tree    +0.33     0        +0.05      n/a       n/a    1,299,714    2026-12-25-first-pass
+   3      26b0fb2 1,851 x 1,234        global route  +0.05     0        +0.05      0         n/a    1,301,622    2026-12-25-first-pass
+   3      26b0fb2 1,851 x 1,234        route         n/r       n/r      n/r        n/a       0      n/r          2026-12-25-first-pass
+   3      b898ad4 1,867 x 1,244        global route  +0.18     0        n/r        0         n/a    n/r          2026-12-25-first-pass
+   3      b898ad4 1,867 x 1,244        route (a)     +2.07     0        -0.32      n/a       0      n/r          2026-12-25-first-pass
+   3      9af83a8 1,867 x 1,244        global route  +0.01     0        +0.40 (b)  0         n/a    1,404,611    2026-12-25-first-pass
+   3      9af83a8 1,867 x 1,244        sign-off      -3.46     -71.11   met        n/a       0      1,405,319    2026-12-25-first-pass
+   3      d207167 1,867 x 1,244        global route  +0.30     0        +0.15 (b)  0         n/a    1,282,854    2026-12-25-wire-model
+   3      d207167 1,867 x 1,244        route         n/r       n/r      n/r        n/a       0      1,283,453    2026-12-25-wire-model
+   3      d207167 1,867 x 1,244        sign-off (c)  +0.69     0        +0.018     n/a       n/r    1,283,453    2026-12-25-wire-model
+   3      5d87eac 1,867 x 1,244        global route  +0.25     0        +0.25 (b)  0         n/a    1,323,261    2026-12-25-wire-model
+   3      5d87eac 1,867 x 1,244        route         n/r       n/r      n/r        n/a       0      1,323,925    2026-12-25-wire-model
+   3      f62ff2d 1,867 x 1,244        sign-off      +0.73     0        +0.093     n/a       0      1,323,925    2026-12-25-wire-model
+   =====  ======= ===================  ============  ========  =======  =========  ========  =====  ===========  ===========================
 
 n/a: the stage has no such figure. n/r: not read from this run's reports.
 Rows from 26b0fb2 on are the post-tree repair read by a timing session of
