@@ -132,12 +132,23 @@ dict for {name net} $changed {
 
 global_route -end_incremental -allow_congestion
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1
-
 # A patch that the router leaves with violations is not kept.
-if {[file exists $drc_report] && [file size $drc_report] > 0} {
-  utl::error FLW 930 "eco: the detailed route left violations, see $drc_report"
+proc rcb_eco_route {drc_report} {
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -verbose 1
+  if {[file exists $drc_report] && [file size $drc_report] > 0} {
+    utl::error FLW 930 "eco: the detailed route left violations, see $drc_report"
+  }
+}
+rcb_eco_route $drc_report
+
+# The nets routed again can break the antenna rule (four did in the trial
+# on the layout of run c6), so diodes are repaired as in the route stage.
+for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
+  if {![check_antennas]} { break }
+  puts "eco: antenna repair, round $round"
+  if {![repair_antennas]} { break }
+  rcb_eco_route $drc_report
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
