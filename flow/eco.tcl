@@ -41,19 +41,42 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 
+# SRAM input slew
+# The SRAM inputs allow 0.5952 ns at the slow corner, and sign-off reads
+# that corner with 12% more capacitance than this extraction, so their pins
+# are held to ECO_MACRO_SLEW here. Tie nets are left out.
+set macro_slew [expr {[info exists ::env(ECO_MACRO_SLEW)] ? $::env(ECO_MACRO_SLEW) : 0.50}]
+set slow_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_IHPSG13_*" *] -filter "direction==input"] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $macro_slew} { continue }
+  set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
+  if {$driver eq "" || [string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    continue
+  }
+  puts [format "eco: %s slew %.3f ns, driven by %s" [get_full_name $pin] $slew [get_full_name $driver]]
+  lappend slow_pins $pin
+}
+
+# Port registers
+source $::env(RCB_FLOW)/port_skew.tcl
+set port_skew_limit [expr {[info exists ::env(ECO_PORT_SKEW)] ? $::env(ECO_PORT_SKEW) : 0.45}]
+
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.02}]
-if {$setup >= $setup_margin && $hold >= $hold_margin} {
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set port_clocks [rcb_size_late_port_clocks $port_skew_limit]
+puts "eco: $port_clocks clock buffers sized up for port registers"
+if {$setup >= $setup_margin && $hold >= $hold_margin && [llength $slow_pins] == 0 && $port_clocks == 0} {
   puts "eco: no violation, the routed database is kept"
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco.odb
   exit
 }
 
 # Edits
-set before [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
 
 # The routed database keeps no global route, and without guides the router
 # treats the untouched wires as strays. A global route of the whole design
@@ -63,6 +86,30 @@ source $::env(FASTROUTE_TCL)
 global_route -allow_congestion
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+
+# A slow SRAM input gets a larger driver where that is a buffer, and a
+# buffer of its own beside the pin otherwise.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set resized {}
+set count 0
+foreach pin $slow_pins {
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+  if {[dict exists $resized [get_full_name $driver]]} { continue }
+  if {[regexp {^sg13g2_buf_([124])$} [get_property $driver ref_name] -> size]} {
+    set master sg13g2_buf_[expr {min(4 * $size, 8)}]
+    replace_cell $driver [lindex [get_lib_cells */$master] 0]
+    dict set resized [get_full_name $driver] $master
+    puts "eco: [get_full_name $driver] sized to $master"
+    continue
+  }
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0] -load_pins $pin \
+    -location [list $x $y] -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+  puts "eco: eco_slew_$count ahead of [get_full_name $pin]"
+  incr count
+}
 
 # The resizer's hold repair inserted nothing on the extracted database, so
 # each hold miss gets a delay cell ahead of its endpoint pin, where the

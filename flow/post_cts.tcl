@@ -40,6 +40,18 @@ for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -placement
 }
 
+# The head of a scan chain deep in a lane's gated tree came 0.501 ns after
+# the mean arrival in run c7, against sign-off's 0.5 ns for port registers.
+source $::env(RCB_FLOW)/port_skew.tcl
+for {set round 1} {$round <= 2} {incr round} {
+  set sized [rcb_size_late_port_clocks 0.40]
+  puts "post_cts: port skew round $round, $sized clock buffers sized up"
+  if {$sized == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
