@@ -39,6 +39,9 @@ the flow's design area (cells and macros).
    3      5d87eac 1,867 x 1,244        global route  +0.25     0        +0.25 (b)  0         n/a    1,323,261    2026-12-25-wire-model
    3      5d87eac 1,867 x 1,244        route         n/r       n/r      n/r        n/a       0      1,323,925    2026-12-25-wire-model
    3      f62ff2d 1,867 x 1,244        sign-off      +0.73     0        +0.093     n/a       0      1,323,925    2026-12-25-wire-model
+   3      f5d3786 1,867 x 1,244        global route  +0.21     0        +0.25 (b)  0         n/a    n/r          2026-12-25-clean-run
+   3      f5d3786 1,867 x 1,244        route         n/r       n/r      n/r        n/a       0      1,324,818    2026-12-25-clean-run
+   3      f5d3786 1,867 x 1,244        sign-off      +0.75     0        +0.104     n/a       0      1,324,818    2026-12-25-clean-run
    =====  ======= ===================  ============  ========  =======  =========  ========  =====  ===========  ===========================
 
 n/a: the stage has no such figure. n/r: not read from this run's reports.

@@ -9,7 +9,10 @@ cd "$(dirname "$0")/.."
 results=${IMAGE_RESULTS:-build/rcb/results/ihp-sg13g2/rcb/base}
 odb=$(ls -t "$results"/{6_final,5_route,4_cts,3_place}.odb 2> /dev/null | head -n 1)
 [ -n "$odb" ] || { echo "no database under $results"; exit 1; }
-png=${IMAGE_PNG:-doc/images/rcb_placed.png}
+case $(basename "$odb") in
+    6_final.odb|5_route.odb) png=${IMAGE_PNG:-doc/images/rcb_routed.png} ;;
+    *)                       png=${IMAGE_PNG:-doc/images/rcb_placed.png} ;;
+esac
 def=build/image/layout.def
 mkdir -p build/image
 
