@@ -76,8 +76,9 @@ a clean run with commit 799a56b must confirm; the one-start power ratio
 (68.0% against 65%), for which about 1.25 mW of the power that runs with
 either slot must go (`runs/2026-12-25-clean-run.rst`, section 4); and the
 locked cell count, which is twice the specification's estimate. Each stands
-in `signoff/pending` with its figure and cause, except the two misses of c7,
-which are not pending, since the next run is expected to pass them.
+in `signoff/pending` with its figure and cause. With those rows, sign-off of
+the layout of c7 reads the two misses as open (`signoff run --only
+electrical,clocks`).
 
 ## Using the repository
 
