@@ -159,7 +159,15 @@ In c7 each slot draws 26 to 29%, and the shared logic and trunk about 45%.
 The ratio needs about 1.25 mW less of the shared power. A clock tree with
 sg13g2_buf_2 as its root and delay buffer (a CTS trial on the placement of
 c6) gave 66.6% estimated at the tree, against 66.9% for the stock tree,
-and was not kept. The miss stands in ``signoff/pending``.
+and was not kept. A second trial (p1) gave the banks' read, write and macro
+address registers (27 flops a bin) leaf clock gates of their own, in a
+scratch copy of the RTL whose twelve bench runs passed. Estimated at the tree
+of its own placement, it read 66.6% (9.125 of 13.692 mW) against 66.9% (9.308
+of 13.917 mW) for the tree of c7, whose final layout reads 1.1 points more.
+It was not kept either. Both trials together give less than a point, so the
+ratio needs a change to the shared units themselves, such as bank control
+that runs at the RE rate and a trunk without the balancing delay buffers
+above the unit gates. The miss stands in ``signoff/pending``.
 
 5. What failed or went unchecked
 ================================
