@@ -166,8 +166,8 @@ of its own placement, it read 66.6% (9.125 of 13.692 mW) against 66.9% (9.308
 of 13.917 mW) for the tree of c7, whose final layout reads 1.1 points more.
 It was not kept either. Both trials together give less than a point, so the
 ratio needs a change to the shared units themselves, such as bank control
-that runs at the RE rate and a trunk without the balancing delay buffers
-above the unit gates. The miss stands in ``signoff/pending``.
+that runs at the RE rate and a trunk that balances the gated branches with
+far fewer delay buffers. The miss stands in ``signoff/pending``.
 
 5. What failed or went unchecked
 ================================
