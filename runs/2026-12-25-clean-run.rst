@@ -169,10 +169,62 @@ ratio needs a change to the shared units themselves, such as bank control
 that runs at the RE rate and a trunk that balances the gated branches with
 far fewer delay buffers. The miss stands in ``signoff/pending``.
 
-5. What failed or went unchecked
+5. Run c8
+=========
+
+Run c8 is ``make signoff`` in a clean clone of 87f30da, which holds the two
+fixes of section 2, with HOME unset, on 8 threads. After the tree the flow
+sized the clock buffers of the chain head twice (0.476 and 0.435 ns after
+the mean on the estimate). The ECO stage then found one SRAM input over
+0.50 ns on its extraction and nothing else::
+
+   eco: before, setup 0.794 ns, hold 0.123 ns
+   eco: u_buffer/u_sram/A_MEN slew 0.556 ns, driven by u_buffer/place13197/X
+   eco: 0 clock buffers sized up for port registers
+   eco: u_buffer/place13197 sized to sg13g2_buf_4
+   eco: 1253 nets to route again
+   eco: after, setup 0.798 ns, hold 0.125 ns
+
+Its detailed route went from 5,692 violations to 0 in five passes, and one
+antenna repair added a diode that a further route took to 0 in three. The
+stage took 28 minutes.
+
+The verdict of c8 is SIGNOFF PASS, with 28 checks passing and lock,
+frozen, rebuilt, levels, faults and record not applicable (the clone has no
+lock to compare, and the run wrote its figures with ``--record``). DRC
+passed its 3 items in 7,244 s and LVS its 11 items in 1,132 s. The power
+and clock figures of c8 below come from ``make power-final`` and ``make
+clock-report`` at 10ed4b4 on the final layout of c8, run beside its
+sign-off.
+
+.. table:: Runs c7 and c8
+
+   =====================================  ============  ============
+   Figure                                 c7            c8
+   =====================================  ============  ============
+   Sign-off checks passing                26            28
+   Setup, slow, func (ns)                 +0.745        +0.580
+   Hold, fast (ns)                        +0.104        +0.080
+   Worst SRAM input slew, slow (ns)       0.648         passes
+   Latest port register after the mean    0.501         passes
+   (ns, slow)
+   Design area (um2)                      1,324,818     1,324,858
+   clk insertion delay, slow (ns)         3.463         3.443
+   clk arrival spread, slow (ns)          1.579         1.600
+   Smallest SRAM clock lead, slow (ns)    1.155         1.161
+   Smallest SRAM clock lead, fast (ns)    0.455         0.456
+   Full-load power, typical (mW)          14.814        14.819
+   Idle ratio                             14.5%         14.5%
+   One-start ratio                        68.0%         68.0%
+   =====================================  ============  ============
+
+6. What failed or went unchecked
 ================================
 
-* c7 failed clocks and electrical at sign-off, as given above.
-* The one-start power ratio misses, with the cause in section 4.
-* The ECO's fixes were checked on trial e3 by the partial sign-off only.
+* c7 failed clocks and electrical at sign-off, as given above, and c8,
+  with the fixes, passed every check.
+* The one-start power ratio misses in both runs, with the cause in section
+  4. Sign-off's own power check does not judge that ratio.
+* Hold at sign-off fell from +0.104 ns in c7 to +0.080 ns in c8, and setup
+  from +0.745 ns to +0.580 ns. The paths were not compared.
 * The cause of the ECO's non-convergence in e1 is unknown.

@@ -42,6 +42,9 @@ the flow's design area (cells and macros).
    3      f5d3786 1,867 x 1,244        global route  +0.21     0        +0.25 (b)  0         n/a    n/r          2026-12-25-clean-run
    3      f5d3786 1,867 x 1,244        route         n/r       n/r      n/r        n/a       0      1,324,818    2026-12-25-clean-run
    3      f5d3786 1,867 x 1,244        sign-off      +0.75     0        +0.104     n/a       0      1,324,818    2026-12-25-clean-run
+   3      87f30da 1,867 x 1,244        global route  +0.10     0        +0.25 (b)  0         n/a    n/r          2026-12-25-clean-run
+   3      87f30da 1,867 x 1,244        route         n/r       n/r      n/r        n/a       0      1,324,858    2026-12-25-clean-run
+   3      87f30da 1,867 x 1,244        sign-off      +0.58     0        +0.080     n/a       0      1,324,858    2026-12-25-clean-run
    =====  ======= ===================  ============  ========  =======  =========  ========  =====  ===========  ===========================
 
 n/a: the stage has no such figure. n/r: not read from this run's reports.

@@ -14,71 +14,72 @@ two-port SRAM holds the previous subframe. The specification is
 
 ![Routed layout at BINS = 3](doc/images/rcb_routed.png)
 
-The picture (`make layout-image`) shows the final layout of run c7 (commit
-f5d3786, `runs/2026-12-25-clean-run.rst`): banks 0 and 1 along the north
+The picture (`make layout-image`) shows the final layout of run c8 (commit
+87f30da, `runs/2026-12-25-clean-run.rst`): banks 0 and 1 along the north
 edge, bank 2 on the south edge, the RE buffer at the west end of the channel,
 and the standard cells and fill (green) in the channel.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (commit 0269cc9, BINS =
-3). `make signoff` from a clean checkout of commit f5d3786 with HOME unset
-(run c7) built the level to GDS, ran `signoff run signoff/rcb.toml --record`
-in both modes and the project's own steps, each once and in order.
+**SIGNOFF PASS.** `make signoff` from a clean checkout of commit 87f30da
+with HOME unset (run c8) built the level to GDS, ran `signoff run
+signoff/rcb.toml --record` in both modes, and the verdict was SIGNOFF PASS
+with 28 checks passing, DRC and LVS among them. Lock, frozen, rebuilt,
+levels, faults and record had nothing to judge. The RTL is frozen (commit
+0269cc9, BINS = 3).
 
-The verdict of c7 is SIGNOFF FAIL with 26 checks passing, DRC and LVS among
-them. Two checks failed by small amounts: `electrical` on two inputs of the
-2P SRAM (0.648 ns and 0.616 ns against 0.5952 ns at the slow corner), and
-`clocks` on the head of scan chain 0, a port register 0.501 ns after the
-mean clock arrival against 0.5 ns. The flow now holds port registers within
-0.40 ns after the tree and the ECO stage fixes both on the routed database
-(commit 799a56b). On a copy of the routed layout of c7, that ECO stage and
-`signoff run --only antenna,routing,slack,electrical,clocks` passed every
-check (trial e3). No clean run has those changes yet. The block is one flat
-level, so the timing that sign-off reports is flat timing of the whole
-block. The table gives the targets of the specification against the measured
-figures and the run that gave each.
+One target of the specification is still missed: the one-start power ratio
+is 68.0% of full load against 65%. Sign-off's own power check does not judge
+that ratio, and the project's power script (`make power-final`) fails on it.
+The block is one flat level, so the timing that sign-off reports is flat
+timing of the whole block. The table gives the targets of the specification
+against the measured figures and the run that gave each.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput, 432-RE subframes | at most 1,400 cycles | 1,313 cycles | bench run `workload`, sign-off `bench`, run c7 |
+| Throughput, 432-RE subframes | at most 1,400 cycles | 1,313 cycles | bench run `workload`, sign-off `bench`, run c8 |
 | Update, last RE to first rotated RE | at most 28 cycles | 24 cycles | sequencer schedule in simulation, commit 34cabad |
-| Size | about 31,000 cells | 44,338 synthesized cells | sign-off figure `synth_cells`, run c7 |
-| Outline | 56% at about 1.5:1 | core 1,867.20 x 1,243.62 um, die 1,887.20 x 1,263.62 um; 57.2% of the core | specification section 8; `make clock-report`, run c7 |
-| Setup, clk, slow corner, func | met | +0.745 ns | sign-off `slack`, run c7 |
-| Hold, every corner and mode | met | +0.104 ns (fast corner) | sign-off `slack`, run c7 |
-| SRAM input slew, slow corner | at most 0.5952 ns | 0.648 ns on two pins | sign-off `electrical`, run c7 (passes on trial e3) |
-| Port registers' clock arrival | within 0.5 ns of the mean | 0.501 ns on one register | sign-off `clocks`, run c7 (passes on trial e3) |
-| SRAMs clocked early | at least 0.80 ns slow, 0.35 ns fast | 1.155 ns slow, 0.455 ns fast (smallest) | `make clock-report`, run c7 |
-| clk insertion delay and spread | recorded | 3.463 ns, 1.579 ns (slow); 1.371 ns, 0.593 ns (fast) | `make clock-report`, run c7 |
-| Clock-pin slew, typical corner | at most 150 ps (sign-off) | met | sign-off `clocks`, run c7 |
-| Idle power | at most 15% of full load | 14.5% (2.147 of 14.814 mW) | `make power-final`, typical, run c7 |
-| One-start power | at most 65% of full load | 68.0% (10.066 mW) | `make power-final`, run c7 |
-| Flops behind clock gates | at least 90% | 98.4% (4,368 of 4,438) | `make power-final`, run c7 |
-| Idle operands | none toggling | none in the three runs | `make power-final`, run c7 |
-| IR drop | at most 3% | passes | sign-off `ir`, run c7 |
-| Coverage | 90% of lines and branches | passes | sign-off `coverage`, run c7 |
-| Mutants | 26 of 30 and 14 of 20 | passes | sign-off `mutants`, run c7 |
+| Size | about 31,000 cells | 44,338 synthesized cells | sign-off figure `synth_cells`, run c8 |
+| Outline | 56% at about 1.5:1 | core 1,867.20 x 1,243.62 um, die 1,887.20 x 1,263.62 um; 57.2% of the core | specification section 8; `make clock-report`, run c8 |
+| Setup, clk, slow corner, func | met | +0.580 ns | sign-off `slack`, run c8 |
+| Hold, every corner and mode | met | +0.080 ns (fast corner) | sign-off `slack`, run c8 |
+| Slew, capacitance, fanout, port buffers | within limits | pass | sign-off `electrical`, run c8 |
+| Port registers' clock arrival | within 0.5 ns of the mean | pass | sign-off `clocks`, run c8 |
+| Clock-pin slew, typical corner | at most 150 ps (sign-off) | pass | sign-off `clocks`, run c8 |
+| SRAMs clocked early | at least 0.80 ns slow, 0.35 ns fast | 1.161 ns slow, 0.456 ns fast (smallest) | `make clock-report`, layout of c8 |
+| clk insertion delay and spread | recorded | 3.443 ns, 1.600 ns (slow); 1.357 ns, 0.600 ns (fast) | `make clock-report`, layout of c8 |
+| Idle power | at most 15% of full load | 14.5% (2.150 of 14.819 mW) | `make power-final`, typical, layout of c8 |
+| One-start power | at most 65% of full load | 68.0% (10.074 mW), **missed** | `make power-final`, layout of c8 |
+| Flops behind clock gates | at least 90% | 98.4% (4,368 of 4,438) | `make power-final`, layout of c8 |
+| Idle operands | none toggling | none in the three runs | `make power-final`, layout of c8 |
+| IR drop | at most 3% | passes | sign-off `ir`, run c8 |
+| Coverage | 90% of lines and branches | passes | sign-off `coverage`, run c8 |
+| Mutants | 26 of 30 and 14 of 20 | passes | sign-off `mutants`, run c8 |
 | Scan | 8 chains within one flop | 555 x 6, 554 x 2, one lockup latch, shift simulation passes | `make scan-sim`, run c7 |
-| Routing, antennas, LVS | clean | pass | sign-off, run c7 |
-| DRC | clean | pass (3 of 3 items, 6,657 s) | sign-off `drc`, run c7 |
+| Routing, antennas, LVS | clean | pass | sign-off, run c8 |
+| DRC | clean | pass (3 of 3 items, 7,244 s) | sign-off `drc`, run c8 |
 | No TopMetal2 shape | none | none | `make gds-layers`, run c7 |
 
-Closed: the RTL freeze and the outline, setup and hold in both modes at
-every corner, the clock-pin slew, the clock trees with the SRAMs clocked
-early, routing without overflow or router violation, antennas, DRC, LVS,
-GDS, the idle power ratio, the scan chains and their shift simulation, the
-four-state reset check, coverage in CI, the ECO stage on a routed database,
-and the hand-off views.
+The power and clock figures of c8 come from `make power-final` and `make
+clock-report` at commit 10ed4b4 on the final layout of c8, run beside its
+sign-off. The scan and layer figures, the gate-level results and the
+hand-off views in `doc/` come from run c7 (commit f5d3786), whose layout
+failed two sign-off checks by small amounts that c8 fixes: two inputs of
+the 2P SRAM at 0.648 ns against 0.5952 ns, and one port register 0.501 ns
+after the mean clock arrival against 0.5 ns.
 
-Open: the SRAM input slew and the port-register clock arrival of c7, which
-a clean run with commit 799a56b must confirm; the one-start power ratio
-(68.0% against 65%), for which about 1.25 mW of the power that runs with
-either slot must go (`runs/2026-12-25-clean-run.rst`, section 4); and the
-locked cell count, which is twice the specification's estimate. Each stands
-in `signoff/pending` with its figure and cause. With those rows, sign-off of
-the layout of c7 reads the two misses as open (`signoff run --only
-electrical,clocks`).
+Closed: the RTL freeze and the outline, sign-off in both modes at every
+corner (setup, hold, slew, capacitance, port buffers, clock trees, port
+register arrival, clock-pin slew), the SRAMs clocked early, routing without
+overflow or router violation, antennas, DRC, LVS, GDS, the idle power
+ratio, the scan chains and their shift simulation, the four-state reset
+check, coverage in CI, the ECO stage on a routed database, and the hand-off
+views.
+
+Open, each in `signoff/pending` with its figure and cause: the one-start
+power ratio (68.0% against 65%), for which about 1.25 mW of the power that
+runs with either slot must go (`runs/2026-12-25-clean-run.rst`, section 4),
+and the locked cell count, which is twice the specification's estimate.
 
 ## Using the repository
 
