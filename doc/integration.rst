@@ -135,24 +135,22 @@ gives each clock, the hold allowance of the outputs and the derate margins
 of the port paths (section 9). The figures of the delivered set are given
 below.
 
-.. table:: Check figures of the delivered set, final layout of run c7 (commit f5d3786)
+.. table:: Check figures of the delivered set, final layout of run c8 (commit 87f30da)
 
    ==================================  ============  ============  ============
    Figure                              slow          typ           fast
    ==================================  ============  ============  ============
-   Largest port difference (ns)        0.0068        0.0066        0.0077
-   Output hold allowance (ns)          0.0001        0.0000        0.0000
-   Derate margin, input setup (ns)     0.2654        0.1696        0.1128
-   Derate margin, input hold (ns)      0.2521        0.1590        0.1077
-   clk insertion delay (ns)            1.180-3.952   0.762-2.499   0.519-1.666
-   reg_clk insertion delay (ns)        0.619-0.778   0.397-0.493   0.268-0.335
+   Largest port difference (ns)        0.0069        0.0063        0.0076
+   Output hold allowance (ns)          0.0000        0.0001        0.0000
+   Derate margin, input setup (ns)     0.2649        0.1693        0.1126
+   Derate margin, input hold (ns)      0.2512        0.1582        0.1068
+   clk insertion delay (ns)            1.164-3.932   0.747-2.481   0.506-1.651
+   reg_clk insertion delay (ns)        0.624-0.779   0.401-0.495   0.271-0.337
    ==================================  ============  ============  ============
 
-The views were written from the layout of run c7 by ``make handoff`` in the
+The views were written from the layout of run c8 by ``make handoff`` in the
 clone of that run, and each passed its check at all 178 port checks. That
-layout meets setup and hold inside the block at every corner. It misses the
-slew limit on two inputs of the 2P SRAM and holds one port register 0.501 ns
-after the mean clock arrival, against 0.5 ns (see the README).
+layout passed every sign-off check (see the README).
 
 3. Pins
 =======
@@ -211,14 +209,14 @@ one start candidate open. Its report is delivered as ``rcb_power.txt``,
 and ``make handoff`` stops if the report is older than the final layout.
 The report gives the standard cells and the SRAM macros apart, as below.
 
-.. table:: Power at the typical corner, final layout of run c7 (commit f5d3786)
+.. table:: Power at the typical corner, final layout of run c8 (commit 87f30da)
 
    ==============  ====================  ==================
    Run             Standard cells (mW)   SRAM macros (mW)
    ==============  ====================  ==================
-   Full load       14.814                13.553
-   Idle            2.147                 0.098
-   One start       10.066                12.002
+   Full load       14.819                13.553
+   Idle            2.150                 0.098
+   One start       10.074                12.002
    ==============  ====================  ==================
 
 The idle ratio (14.5%) meets the specification's 15%, and the one-start
@@ -266,20 +264,20 @@ on the final layout, with the insertion delay and skew of both trees. The
 lead lies inside the block, and the timing models already contain it. The
 required and measured leads are given below.
 
-.. table:: SRAM clock lead before the register mean, final layout of run c7
+.. table:: SRAM clock lead before the register mean, final layout of run c8
 
    ========  ==========  ==========
    Corner    Required    Measured
    ========  ==========  ==========
-   slow      0.80 ns     1.155 ns
-   fast      0.35 ns     0.455 ns
+   slow      0.80 ns     1.161 ns
+   fast      0.35 ns     0.456 ns
    ========  ==========  ==========
 
-On the same layout the clk insertion delay is 3.463 ns at the slow corner
-and 1.371 ns at the fast corner, and the register arrivals spread over
-1.579 ns and 0.593 ns. The tree is built of sg13g2_buf_2 and sg13g2_buf_4,
+On the same layout the clk insertion delay is 3.443 ns at the slow corner
+and 1.357 ns at the fast corner, and the register arrivals spread over
+1.600 ns and 0.600 ns. The tree is built of sg13g2_buf_2 and sg13g2_buf_4,
 which keeps its power low at the cost of a longer insertion delay. The
-reg_clk insertion delay is 0.825 ns at the slow corner.
+reg_clk insertion delay is 0.827 ns at the slow corner.
 
 6. Resets and crossings
 =======================

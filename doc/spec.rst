@@ -514,8 +514,8 @@ table below gives the derivation.
 The width is a multiple of the 0.48 um site. The rows fill 328 x 3.78 um =
 1,239.84 um of the core height, so they hold 2,314,434 um2.
 
-On the final layout of run c7 the cells and macros fill 57.2% of the rows
-(1,324,818 um2). The 1.1 points above the derivation are the hold buffers
+On the final layout of run c8 the cells and macros fill 57.2% of the rows
+(1,324,858 um2). The 1.1 points above the derivation are the hold buffers
 of the 0.25 ns margin that the flow repairs to before routing.
 
 The banks stand in two rows that face a central channel with their pin

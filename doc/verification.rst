@@ -164,21 +164,21 @@ The outputs are checked as listed below.
 4.3 Results
 -----------
 
-The results below are those of the final netlist of run c7 (commit f5d3786),
+The results below are those of the final netlist of run c8 (commit 87f30da),
 with the clock tree, hold buffers, antenna diodes and the scan_out port
 buffers. The placed netlist of
 an earlier commit failed the reset check because every chain ended on a
 flop without a reset and drove scan_out straight. The stitching now gates
 each scan_out with ``scan_mode``, as the RTL's tie does.
 
-.. table:: Gate-level results, final netlist of run c7
+.. table:: Gate-level results, final netlist of run c8
 
    ==============  ======  ==================================================================
    Target          Result  Finding
    ==============  ======  ==================================================================
    scan-sim        PASS    Chains 0 to 5 of 555 flops and chains 6 and 7 of 554, all in
-                           order, 1,206 shift cycles in 67 s
-   xcheck          PASS    169 checks of 14 control outputs known after reset, in 15 s
+                           order, 1,206 shift cycles in 73 s
+   xcheck          PASS    169 checks of 14 control outputs known after reset, in 19 s
    xcheck-rtl      PASS    The RTL ties scan_out low
    ==============  ======  ==================================================================
 

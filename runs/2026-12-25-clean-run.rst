@@ -192,10 +192,9 @@ stage took 28 minutes.
 The verdict of c8 is SIGNOFF PASS, with 28 checks passing and lock,
 frozen, rebuilt, levels, faults and record not applicable (the clone has no
 lock to compare, and the run wrote its figures with ``--record``). DRC
-passed its 3 items in 7,244 s and LVS its 11 items in 1,132 s. The power
-and clock figures of c8 below come from ``make power-final`` and ``make
-clock-report`` at 10ed4b4 on the final layout of c8, run beside its
-sign-off.
+passed its 3 items in 7,244 s and LVS its 11 items in 1,132 s. The own
+steps of c8 then passed, apart from power-final, which failed on the
+one-start ratio alone, and the power and clock figures below are theirs.
 
 .. table:: Runs c7 and c8
 

@@ -46,27 +46,27 @@ against the measured figures and the run that gave each.
 | Slew, capacitance, fanout, port buffers | within limits | pass | sign-off `electrical`, run c8 |
 | Port registers' clock arrival | within 0.5 ns of the mean | pass | sign-off `clocks`, run c8 |
 | Clock-pin slew, typical corner | at most 150 ps (sign-off) | pass | sign-off `clocks`, run c8 |
-| SRAMs clocked early | at least 0.80 ns slow, 0.35 ns fast | 1.161 ns slow, 0.456 ns fast (smallest) | `make clock-report`, layout of c8 |
-| clk insertion delay and spread | recorded | 3.443 ns, 1.600 ns (slow); 1.357 ns, 0.600 ns (fast) | `make clock-report`, layout of c8 |
-| Idle power | at most 15% of full load | 14.5% (2.150 of 14.819 mW) | `make power-final`, typical, layout of c8 |
-| One-start power | at most 65% of full load | 68.0% (10.074 mW), **missed** | `make power-final`, layout of c8 |
-| Flops behind clock gates | at least 90% | 98.4% (4,368 of 4,438) | `make power-final`, layout of c8 |
-| Idle operands | none toggling | none in the three runs | `make power-final`, layout of c8 |
+| SRAMs clocked early | at least 0.80 ns slow, 0.35 ns fast | 1.161 ns slow, 0.456 ns fast (smallest) | `make clock-report`, run c8 |
+| clk insertion delay and spread | recorded | 3.443 ns, 1.600 ns (slow); 1.357 ns, 0.600 ns (fast) | `make clock-report`, run c8 |
+| Idle power | at most 15% of full load | 14.5% (2.150 of 14.819 mW) | `make power-final`, typical, run c8 |
+| One-start power | at most 65% of full load | 68.0% (10.074 mW), **missed** | `make power-final`, run c8 |
+| Flops behind clock gates | at least 90% | 98.4% (4,368 of 4,438) | `make power-final`, run c8 |
+| Idle operands | none toggling | none in the three runs | `make power-final`, run c8 |
 | IR drop | at most 3% | passes | sign-off `ir`, run c8 |
 | Coverage | 90% of lines and branches | passes | sign-off `coverage`, run c8 |
 | Mutants | 26 of 30 and 14 of 20 | passes | sign-off `mutants`, run c8 |
-| Scan | 8 chains within one flop | 555 x 6, 554 x 2, one lockup latch, shift simulation passes | `make scan-sim`, run c7 |
+| Scan | 8 chains within one flop | 555 x 6, 554 x 2, one lockup latch, shift simulation passes | `make scan-sim`, run c8 |
 | Routing, antennas, LVS | clean | pass | sign-off, run c8 |
 | DRC | clean | pass (3 of 3 items, 7,244 s) | sign-off `drc`, run c8 |
-| No TopMetal2 shape | none | none | `make gds-layers`, run c7 |
+| No TopMetal2 shape | none | none | `make gds-layers`, run c8 |
 
-The power and clock figures of c8 come from `make power-final` and `make
-clock-report` at commit 10ed4b4 on the final layout of c8, run beside its
-sign-off. The scan and layer figures, the gate-level results and the
-hand-off views in `doc/` come from run c7 (commit f5d3786), whose layout
-failed two sign-off checks by small amounts that c8 fixes: two inputs of
-the 2P SRAM at 0.648 ns against 0.5952 ns, and one port register 0.501 ns
-after the mean clock arrival against 0.5 ns.
+The project's own steps of c8 (scan-sim, xcheck, xcheck-rtl,
+floorplan-scan, gds-layers, clock-report, layout-image and handoff) passed,
+and power-final failed on the one-start ratio alone. The gate-level results
+and the hand-off views in `doc/` come from c8. The run before it, c7 (commit
+f5d3786), failed two sign-off checks by small amounts that c8 fixes: two
+inputs of the 2P SRAM at 0.648 ns against 0.5952 ns, and one port register
+0.501 ns after the mean clock arrival against 0.5 ns.
 
 Closed: the RTL freeze and the outline, sign-off in both modes at every
 corner (setup, hold, slew, capacitance, port buffers, clock trees, port
