@@ -83,3 +83,7 @@ load_ff   = 10.0
 [[goal]]
 figure = "bench_subframe_cycles"
 max    = 1400
+
+[[goal]]
+figure = "die_area_um2"
+max    = 2384704
