@@ -12,6 +12,7 @@
     "rtl/rcb_screen.v",
     "rtl/rcb_phasor.v",
     "rtl/rcb_lane.v",
+    "rtl/rcb_bank_seq.v",
     "rtl/rcb_bank.v",
     "rtl/rcb_bin.v",
     "rtl/rcb_output.v",

@@ -15,8 +15,10 @@ through it: pin and area counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. A second reading of the plan against the requirements added R10 to
 R13. Each finding below failed as first planned, and the specification was
-changed before the RTL was written. Severity is high where a requirement or
-a sign-off check fails as planned.
+changed before the RTL was written. R14 to R18 come from the review of the
+shared bank sequencer, a later change for the one-start power target, and
+the specification was changed with them. Severity is high where a
+requirement or a sign-off check fails as planned.
 
 .. table:: Review findings
 
@@ -52,6 +54,26 @@ a sign-off check fails as planned.
          the core perform an acknowledged write again                              minimum reset of 200 ns lets the withdrawal reach the core
    R13   One shared RE broadcast register moves the multiplier           high      One RE operand register per slot, clocked only while the slot    Power script operand-toggle check on the
          operands of a closed slot 432 times a subframe                            is open                                                          one-start run
+   R14   One start stands at 68.0% of full load. The removed sequencing  high      Section 7 states the saving, (BINS - 1) x 56 flops, and the      Power script on the three runs
+         runs alike in both runs, so it reaches 65% only if it saves               share of full load it must reach. The power script decides, and
+         8.6% of full-load power, and even the whole bank port control             a shortfall needs a saving that only the one-start run sees
+         (1.72 mW) does that only below 20 mW of full load
+   R15   The coherent pass ends at the last buffer read, but the last    medium    Coherent-pass gate windows run to the cycle after the last bank  Bench sustained replay and reset_core
+         bank writes fall in the drain up to 20 cycles later. A gate               access. The A_MEN, A_WEN and A_REN registers are cleared by      runs with A_MEN checked low outside
+         that closes with the pass drops them, and pin registers                   rst_n and loaded low after the last access                       accesses; four-state reset simulation
+         stopped after an access, a STOP or a reset hold A_MEN high, so
+         the macro repeats its last access every cycle
+   R16   The new row clocks a bin's pin registers through the whole      medium    The bin's gate covers the address and enable registers only,     Power script on the one-start run
+         pass. If slot j's write-data or mask half is taken as a pin               and the data and mask halves stay on their slot's gate
+         register, one start clocks 3 x 32 closed-slot flops per pass,
+         about the 112 saved, and R5 is undone
+   R17   Stream capture moved into each bank but kept on the row of the  low       Own row: the stream capture of bin b runs for the stream reads   Power script on the three runs
+         output unit, so all three captures are clocked in a stream                of bin b
+         while only the best bin is read
+   R18   Section 8 places every unit but the new sequencer. Its address  low       Sequencer at the channel centre, about 820 um from each bank's   Sign-off setup and hold at slow and fast
+         and strobes reach three banks whose control pins lie 1,646 um             control pins (about 1 ns at slow against 8.43 ns). Its outputs   in func
+         apart (banks 1 and 2), about 1,400 um from the west end of the            leave flops and end at pin registers or lane gate enables, so
+         channel                                                                   the 0.8 ns macro clock advance stays on the local hop
    ====  ==============================================================  ========  ===============================================================  =========================================
 
 2. Checked and found sound
@@ -63,6 +85,16 @@ budgets, the 16-bit phase scaling, the buffer's read-before-write order, the
 stream fitting in the next input pass, the bank read path of about 6.5 ns,
 the port margins, the sum widths and the lockup latch type were worked
 through and held.
+
+For the shared bank sequencer, the update schedule (first rotated RE at a+24,
+within 28 cycles) and the budget of 1,344 cycles hold, because the
+sequencer's flops take the place of the per-bin ones without an added stage.
+A stream and a coherent pass never share a bank, since every bank waits for
+the stream to end and the stream's bank reads finish before word N-1 is
+taken. The cell area falls by under 1%, well within the 2% that reopens the
+outline. The new flops join the scan chains, and their gate has scan_en on
+the test enable. The gated-flop share loses 112 gated flops, which lowers a
+90% share by about 0.1 point at 10,000 flops.
 
 One proposal was not taken: choosing BINS on function, timing and power
 rather than on the cell count. The requirements set BINS within 3 to 5 after

@@ -20,8 +20,11 @@ and add the subframes coherently.
 The block is one hardened level, ``rcb``, with top module ``rcb_top``. Its
 parameter ``BINS`` is the number of Doppler bins per start candidate (3 to 5,
 3 as built). It was chosen at the first synthesis as the value nearest the
-planned 31,000 cells: 42,379 logic cells (without buffers and ties) at
-``BINS`` = 3, 50,496 at 4 and 57,982 at 5. For every subframe the block:
+planned 31,000 cells. The planned size of the block as built is 42,379 logic
+cells (without buffers and ties) at that synthesis with ``BINS`` = 3 (50,496
+at 4 and 57,982 at 5), with four SRAM macros: three banks and the RE buffer.
+The five macros of the first plan belong to ``BINS`` = 4. For every subframe
+the block:
 
 1. accepts the N REs, writes them to the RE buffer and forms the differential
    sum D(n) with the previous subframe,
@@ -55,7 +58,8 @@ The units below form the data path from west to east. Each is one module in
    Screen              rcb_screen                                Running sums, threshold tests, winner, CORDIC
    Phasor generator    rcb_phasor                                Bin frequency, slot phases, cosine and sine
    Lane                rcb_lane                                  Derotation, rounding, saturating add, energy
-   Bank port           rcb_bank                                  Read-modify-write, wrapper of the 512x64 bank
+   Bank sequencer      rcb_bank_seq                              Coherent-pass timing shared by every bank
+   Bank port           rcb_bank                                  Pin registers, wrapper of the 512x64 bank
    Sequencer           rcb_ctrl                                  Schedule, entries, slots, completions
    Output unit         rcb_output                                Best bin, bank read, combined RE stream
    Register file       rcb_regs                                  Configuration, status, events, interrupt
@@ -64,7 +68,13 @@ The units below form the data path from west to east. Each is one module in
    ==================  ========================================  ==============================================
 
 There is one ``rcb_phasor`` and one ``rcb_bank`` per bin, and two
-``rcb_lane`` per bin (one per slot).
+``rcb_lane`` per bin (one per slot). Every bin receives the same RE
+broadcast, so a single ``rcb_bank_seq`` times the read-modify-write of all
+banks and the stage strobes of all lanes. Each ``rcb_bank`` keeps its own
+macro pin registers, loaded from the shared sequencer in the coherent pass
+and from the output unit in a stream, and its own stream capture. Every
+output of the sequencer leaves a flop and ends at a pin register or a lane's
+gate enable, so no macro pin is driven from the sequencer directly.
 
 3. Arithmetic
 =============
@@ -455,8 +465,11 @@ at either reset.
    ============  ===================================  ===========================
 
 ``A_DLY`` and ``B_DLY`` are tied to 1, and the BIST inputs to 0. ``A_MEN`` is
-low whenever a macro is not accessed. The memories have no reset, and no word
-is read into a result before the search has written it.
+low whenever a macro is not accessed. The bank pin registers of ``A_MEN``,
+``A_WEN`` and ``A_REN`` are cleared by ``rst_n``. Their clock is gated
+between accesses, so they are loaded low after the last access of a pass, an
+abandoned pass or a stream. The memories have no reset, and no word is read
+into a result before the search has written it.
 
 7. Clock gating and power
 =========================
@@ -468,20 +481,33 @@ comes from a flop or one gate level after it.
 
 .. table:: Gated units
 
-   ======================================  ===================================
+   ======================================  ========================================
    Unit                                    Clock runs
-   ======================================  ===================================
+   ======================================  ========================================
    Differential unit                       Input pass of subframes n >= 1
    Screen                                  Update
    Phasor generators                       Update
    Lanes of slot j, bank half of slot j    Coherent pass while slot j is open
    Slot RE operand register of slot j      Coherent pass while slot j is open
+   Bank sequencer                          Coherent pass
+   Pin registers of bin b                  Coherent pass, and stream reads of bin b
    Energy metric of slot j                 Coherent pass of a streaming subframe
-   Output unit, stream capture             While a stream is due
-   ======================================  ===================================
+   Stream capture of bin b                 Stream reads of bin b
+   Output unit                             While a stream is due
+   ======================================  ========================================
+
+In this table a coherent pass runs on through the drain of section 4.3 to
+the cycle after the last bank access. The gate of a bin's pin registers
+covers the address and enable registers only. Any write-data or bit-mask
+register of slot j's half stays behind the gate of slot j.
 
 The RE broadcast of the coherent pass loads one register per slot, so a
-closed slot's multipliers keep their operands.
+closed slot's multipliers keep their operands. The read-modify-write timing
+is the same in every bin, so one sequencer serves all banks, and
+(``BINS`` - 1) x 56 flops (112 at ``BINS`` = 3) no longer run in a coherent
+pass. The saving is the same in the full-load and one-start runs. It brings
+a one-start ratio r down to 65% only if it is at least (r - 0.65) / 0.35 of
+full-load power, which is 8.6% from a ratio of 68.0%.
 
 The power targets at the typical corner, from the testbench's sustained
 replay (two slots open), the idle run (clocks running, no REs) and the
@@ -526,7 +552,9 @@ south pin window, which holds the register port and the clock entry. The RE
 buffer stands against the west edge at the west end of the channel in R0,
 pins facing south. The screen, sequencer and phasor generators sit in the
 west and centre of the channel, the lanes near their own bank, and the output
-unit at the east end. Macros carry a 15 um halo, the gap between the north
+unit at the east end. The bank sequencer sits at the centre of the channel,
+about 820 um of route from the control pins of each bank, which lie at the
+middle of the pin edge. Macros carry a 15 um halo, the gap between the north
 banks a hard placement blockage and the channel mouths soft ones, with the
 pin windows exempt. Cells along each bank's pin edge are held to half density
 to leave room for hold buffers on the macro inputs.

@@ -14,18 +14,33 @@ module rcb_bin #(
     input  wire [15:0] bin_step,
     input  wire [1:0]  slot_open,
     input  wire [1:0]  slot_first,
-    input  wire [1:0]  energy_slot_en,
     input  wire        coh_start,
     input  wire        bcast_valid,
     input  wire [15:0] bcast_re0,
     input  wire [15:0] bcast_re1,
-    input  wire [8:0]  bcast_addr,
-    input  wire        bcast_last,
+    input  wire        pass_active,
+    input  wire        read_setup,
+    input  wire        write_setup,
+    input  wire [8:0]  read_addr,
+    input  wire [8:0]  write_addr,
+    input  wire [1:0]  slot_run,
+    input  wire [1:0]  slot_read,
+    input  wire [1:0]  slot_energy,
+    input  wire        mul_load,
+    input  wire [1:0]  mul_swap,
+    input  wire        round_load_i,
+    input  wire [1:0]  round_load_q,
+    input  wire        read_load,
+    input  wire        add_load,
+    input  wire        metric_load,
+    input  wire [1:0]  metric_swap,
+    input  wire        square_load,
+    input  wire        energy_load,
+    input  wire        energy_clear,
     input  wire        stream_select,
     input  wire        stream_read,
     input  wire [8:0]  stream_addr,
     input  wire        stream_half,
-    output wire        coh_done,
     output wire [39:0] energy0,
     output wire [39:0] energy1,
     output wire [31:0] stream_word
@@ -64,54 +79,26 @@ module rcb_bin #(
 
     wire [63:0] write_data;
     wire [63:0] read_data;
-    wire [1:0]  slot_run;
-    wire [1:0]  slot_read;
-    wire [1:0]  slot_energy;
-    wire        mul_load;
-    wire [1:0]  mul_swap;
-    wire        round_load_i;
-    wire [1:0]  round_load_q;
-    wire        read_load;
-    wire        add_load;
-    wire        metric_load;
-    wire [1:0]  metric_swap;
-    wire        square_load;
-    wire        energy_load;
-    wire        energy_clear;
 
     rcb_bank u_bank (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .scan_en        (scan_en),
-        .coh_start      (coh_start),
-        .slot_open      (slot_open),
-        .slot_first     (slot_first),
-        .energy_slot_en (energy_slot_en),
-        .bcast_valid    (bcast_valid),
-        .bcast_addr     (bcast_addr),
-        .bcast_last     (bcast_last),
-        .stream_select  (stream_select),
-        .stream_read    (stream_read),
-        .stream_addr    (stream_addr),
-        .stream_half    (stream_half),
-        .write_data     (write_data),
-        .read_data      (read_data),
-        .slot_run       (slot_run),
-        .slot_read      (slot_read),
-        .slot_energy    (slot_energy),
-        .mul_load       (mul_load),
-        .mul_swap       (mul_swap),
-        .round_load_i   (round_load_i),
-        .round_load_q   (round_load_q),
-        .read_load      (read_load),
-        .add_load       (add_load),
-        .metric_load    (metric_load),
-        .metric_swap    (metric_swap),
-        .square_load    (square_load),
-        .energy_load    (energy_load),
-        .energy_clear   (energy_clear),
-        .coh_done       (coh_done),
-        .stream_word    (stream_word)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .coh_start     (coh_start),
+        .pass_active   (pass_active),
+        .read_setup    (read_setup),
+        .write_setup   (write_setup),
+        .read_addr     (read_addr),
+        .write_addr    (write_addr),
+        .slot_run      (slot_run),
+        .slot_read     (slot_read),
+        .stream_select (stream_select),
+        .stream_read   (stream_read),
+        .stream_addr   (stream_addr),
+        .stream_half   (stream_half),
+        .write_data    (write_data),
+        .read_data     (read_data),
+        .stream_word   (stream_word)
     );
 
     // ------------------------------------------------------------------------

@@ -46,6 +46,7 @@ module rcb_ctrl (
     output reg  [15:0] bcast_re1,
     output reg  [8:0]  bcast_addr,
     output reg         bcast_last,
+    output reg         coh_abandon,
     output wire [1:0]  energy_slot_en,
     input  wire        coh_done,
     output reg         stream_start,
@@ -271,11 +272,13 @@ module rcb_ctrl (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            coh_read  <= 1'b0;
-            coh_start <= 1'b0;
+            coh_read    <= 1'b0;
+            coh_start   <= 1'b0;
+            coh_abandon <= 1'b0;
         end else begin
-            coh_read  <= (state_next == STATE_COHERENT) & !coh_read;
-            coh_start <= (state == STATE_WAIT) & (state_next == STATE_COHERENT);
+            coh_read    <= (state_next == STATE_COHERENT) & !coh_read;
+            coh_start   <= (state == STATE_WAIT) & (state_next == STATE_COHERENT);
+            coh_abandon <= abandon;
         end
     end
 

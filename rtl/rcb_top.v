@@ -251,6 +251,7 @@ module rcb_top #(
     wire [15:0] bcast_re1;
     wire [8:0]  bcast_addr;
     wire        bcast_last;
+    wire        coh_abandon;
     wire [1:0]  energy_slot_en;
     wire        coh_done;
     wire        stream_start;
@@ -303,6 +304,7 @@ module rcb_top #(
         .bcast_re1      (bcast_re1),
         .bcast_addr     (bcast_addr),
         .bcast_last     (bcast_last),
+        .coh_abandon    (coh_abandon),
         .energy_slot_en (energy_slot_en),
         .coh_done       (coh_done),
         .stream_start   (stream_start),
@@ -374,7 +376,6 @@ module rcb_top #(
     // Coherent path
     // ------------------------------------------------------------------------
 
-    wire [BINS-1:0]    bin_coh_done;
     wire [40*BINS-1:0] bin_energy0;
     wire [40*BINS-1:0] bin_energy1;
     wire [32*BINS-1:0] bin_stream_word;
@@ -382,10 +383,59 @@ module rcb_top #(
     wire               stream_bank_half;
     wire               unused_stream_busy;
 
-    // every bin finishes its pass in the same cycle
-    assign coh_done = bin_coh_done[0];
+    wire       pass_active;
+    wire       read_setup;
+    wire       write_setup;
+    wire [8:0] read_addr;
+    wire [8:0] write_addr;
+    wire [1:0] slot_run;
+    wire [1:0] slot_read;
+    wire [1:0] slot_energy;
+    wire       mul_load;
+    wire [1:0] mul_swap;
+    wire       round_load_i;
+    wire [1:0] round_load_q;
+    wire       read_load;
+    wire       add_load;
+    wire       metric_load;
+    wire [1:0] metric_swap;
+    wire       square_load;
+    wire       energy_load;
+    wire       energy_clear;
 
-    wire unused_coh_done = &{1'b0, bin_coh_done[BINS-1:1]};
+    rcb_bank_seq u_bank_seq (
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
+        .coh_start      (coh_start),
+        .slot_open      (slot_open),
+        .slot_first     (slot_first),
+        .energy_slot_en (energy_slot_en),
+        .bcast_valid    (bcast_valid),
+        .bcast_addr     (bcast_addr),
+        .bcast_last     (bcast_last),
+        .coh_abandon    (coh_abandon),
+        .pass_active    (pass_active),
+        .read_setup     (read_setup),
+        .write_setup    (write_setup),
+        .read_addr      (read_addr),
+        .write_addr     (write_addr),
+        .slot_run       (slot_run),
+        .slot_read      (slot_read),
+        .slot_energy    (slot_energy),
+        .mul_load       (mul_load),
+        .mul_swap       (mul_swap),
+        .round_load_i   (round_load_i),
+        .round_load_q   (round_load_q),
+        .read_load      (read_load),
+        .add_load       (add_load),
+        .metric_load    (metric_load),
+        .metric_swap    (metric_swap),
+        .square_load    (square_load),
+        .energy_load    (energy_load),
+        .energy_clear   (energy_clear),
+        .coh_done       (coh_done)
+    );
 
     genvar b;
     generate
@@ -402,18 +452,33 @@ module rcb_top #(
                 .bin_step       (cfg_bin_step),
                 .slot_open      (slot_open),
                 .slot_first     (slot_first),
-                .energy_slot_en (energy_slot_en),
                 .coh_start      (coh_start),
                 .bcast_valid    (bcast_valid),
                 .bcast_re0      (bcast_re0),
                 .bcast_re1      (bcast_re1),
-                .bcast_addr     (bcast_addr),
-                .bcast_last     (bcast_last),
+                .pass_active    (pass_active),
+                .read_setup     (read_setup),
+                .write_setup    (write_setup),
+                .read_addr      (read_addr),
+                .write_addr     (write_addr),
+                .slot_run       (slot_run),
+                .slot_read      (slot_read),
+                .slot_energy    (slot_energy),
+                .mul_load       (mul_load),
+                .mul_swap       (mul_swap),
+                .round_load_i   (round_load_i),
+                .round_load_q   (round_load_q),
+                .read_load      (read_load),
+                .add_load       (add_load),
+                .metric_load    (metric_load),
+                .metric_swap    (metric_swap),
+                .square_load    (square_load),
+                .energy_load    (energy_load),
+                .energy_clear   (energy_clear),
                 .stream_select  (stream_bank_select[b]),
                 .stream_read    (stream_bank_read),
                 .stream_addr    (stream_bank_addr),
                 .stream_half    (stream_bank_half),
-                .coh_done       (bin_coh_done[b]),
                 .energy0        (bin_energy0[40*b+39:40*b]),
                 .energy1        (bin_energy1[40*b+39:40*b]),
                 .stream_word    (bin_stream_word[32*b+31:32*b])
