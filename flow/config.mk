@@ -86,12 +86,15 @@ export IO_PLACER_V       = Metal2
 export PLACE_DENSITY                  ?= 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(RCB_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL          = $(RCB_FLOW)/post_place.tcl
-# With the fitted wire model the estimates stand closer to the extraction,
-# and the 0.4 ns hold margin of run c5 put delay cells on setup-critical
-# lane paths and 7% on the area. At a hold margin of 0.15 ns, sign-off read
-# 0.018 ns at the fast corner on scan paths between bins, so some margin
-# stays on both sides for what the model still misses.
-export HOLD_SLACK_MARGIN              ?= 0.25
+# Hold margin before routing. In run c8 the flow's 0.25 ns ended at 0.123 ns
+# on the ECO's extraction of the routed layout, and the ECO's 0.125 ns at
+# 0.080 ns at sign-off. Most of the flow's delay cells sat on scan hops
+# between skewed branches. With the chains ordered by clock branch after the
+# tree (scan_order.tcl) those hops are few, so 0.10 ns is kept here and the
+# ECO repairs the rest on extracted parasitics, 0.06 ns above the 0.045 ns
+# by which sign-off read below the ECO in c8.
+export HOLD_SLACK_MARGIN              ?= 0.10
+export ECO_HOLD_MARGIN                ?= 0.06
 export SETUP_SLACK_MARGIN             ?= 0.3
 export CAP_MARGIN                     ?= 15
 export SLEW_MARGIN                    ?= 15

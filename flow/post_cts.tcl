@@ -2,6 +2,27 @@
 # post_cts.tcl : macro clock branch, constraints on the built tree, repair
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# Latency padding out of the trunk
+# ----------------------------------------------------------------------------
+
+# The tree builder pads the shallow gated branches with delay buffers above
+# their gates, where they toggle in every cycle, idle included (about 1 mW
+# in run c8). They go, and the paths that then miss are repaired below.
+set removed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match *delaybuf_* [$inst getName]]} { continue }
+  set input_net  [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $input_net }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  incr removed
+}
+puts "post_cts: $removed delay buffers taken out of the tree"
+
 source $::env(RCB_FLOW)/macro_clock.tcl
 rcb_clock_macros_early
 
@@ -51,6 +72,9 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   estimate_parasitics -placement
 }
+
+source $::env(RCB_FLOW)/scan_order.tcl
+estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement
