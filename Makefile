@@ -41,6 +41,7 @@ lint:
 # ----------------------------------------------------------------------------
 
 include tb/bench.mk
+include tb/gating.mk
 include flow/flow.mk
 include power/power.mk
 -include tb/gatesim.mk

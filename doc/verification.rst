@@ -242,6 +242,12 @@ holds bit 10 of the subframe count at 0.
    Control     14     16      17
    ==========  =====  ======  =====
 
+The gate-window checks of section 6.1 do not take part in the draw. The
+draw builds the bench on the RTL as Yosys reads it, flattened and with its
+nets renamed, and the design check rejects a bench that reaches inside the
+design, so the checks are compiled only into the RTL build of
+``tb/gating.mk``. The counts above are therefore unchanged by them.
+
 The mutants that survive are listed below. All but the reset synchronizer
 change no output in any state that the ports can reach. The sign-off proof
 gives up on them within its time limit, so they count as survivors.
@@ -254,9 +260,11 @@ gives up on them within its time limit, so they count as survivors.
    rcb_phasor.v, bin 2: column  Equivalent. Every entry of row 15 (k = 240 to 255) has bit 6
    match of entry 251 stuck at  set, so forcing bit 6 in that row changes no value
    1 in bit 6 of the sine row
-   rcb_bin.v, bin 1: lane 0     Equivalent. The write gate of the lane is clocked from its slot
-   ``add_load`` not masked by   gate, which ``slot_run`` already stops. Only the enable latch
-   ``slot_run[0]``              of the leaf gate moves, which costs power
+   rcb_bin.v, bin 1: lane 0     Equivalent at the ports. The write gate of the lane is clocked
+   ``add_load`` not masked by   from its slot gate, which ``slot_run`` already stops, so only
+   ``slot_run[0]``              the enable latch of the leaf gate moves. The gate-window check
+                                of the contention run catches it in the RTL build of
+                                ``tb/gating.mk``, which the draw does not run
    rcb_screen.v: ``part2[26]``  Equivalent. ``part2`` is mag(S) times bits 8 to 6 of W(m).
    stuck at 0 in the score      Those bits exceed 4 only for m = 5 to 10, where mag(S) is
                                 below 400,000, and for every m ``part2`` stays below
@@ -276,3 +284,66 @@ gives up on them within its time limit, so they count as survivors.
    ``release_meta`` stuck at 1  earlier. The interface bounds the first access after a reset
                                 but does not fix its cycle, so no run can tell
    ===========================  ==============================================================
+
+6.1 Gate-window checks
+----------------------
+
+The testbench holds checks of the gated-unit table of the specification
+(section 7) that read clock-gate enables and operand registers inside the
+design. They exist only in the RTL, so they are compiled under
+``GATE_WINDOW_CHECKS``, which ``make -f Makefile -f tb/gating.mk
+bench-gating`` sets and which no sign-off build sets. The windows come from
+``STATUS.PHASE``, ``STATUS.SLOT0_OPEN``, ``STATUS.SLOT1_OPEN``,
+``STATUS.STREAMING`` and ``SUBFRAME``, read at the inputs of the register
+file. Each enable is judged one cycle late and may stay high for the drain
+given below after its window closes. Every run is checked throughout, and a
+reset exempts the first four cycles after ``rst_n`` rises.
+
+.. table:: Gate-window checks
+
+   ==========================  =========================================  ====================================  =====
+   Unit                        Gates read                                 Window                                Drain
+   ==========================  =========================================  ====================================  =====
+   Differential unit           unit, pair, product and sum gates          PHASE 1 with SUBFRAME >= 1            8
+   Screen                      unit, entry and four DETECT gates          PHASE 2, search start, end of a       8
+                                                                          pass that owes a stream
+   Phasor generator, each bin  unit, frequency, two phase and two         PHASE 2, search start                 8
+                               output gates
+   Lanes of slot j, each bin   slot, operand, product, two rounding,      PHASE 3 with slot j open              20
+                               read and write gates
+   Energy metric of slot j     metric, square and energy gates            PHASE 3 with slot j open, in a pass   20
+                                                                          that owes a stream, one slot only
+   RE operand register of      broadcast gate of slot j                   PHASE 3 with slot j open              8
+   slot j
+   Output unit, stream         unit gate, six queue gates, both capture   STREAMING                             8
+   capture                     gates of every bank
+   ==========================  =========================================  ====================================  =====
+
+A second check holds the operands of a closed slot through the coherent
+pass: the broadcast RE register of slot j, and in every bin the lane's RE,
+product, rounded, read-data, write-data, metric and square registers and the
+phasor outputs of slot j, while PHASE is 3 and slot j is closed.
+
+The screen runs at the end of a pass that owes a stream, to write
+``BEST_BIN`` into the ``DETECT`` record, as the register map requires. The
+gated-unit table gives only the update, so the check allows the pass end.
+
+Each check was seen to fail on a copy of the RTL. With lane 0's ``add_load``
+not masked by ``slot_run[0]``, the contention run failed on the write gate of
+lane 0 while only slot 1 was open. With the read-data registers of the lane
+clocked by ``clk``, the contention run failed on the operands of closed
+slot 1. The contention run gained a short search in which slot 1 is open
+alone, since no other run reaches that state.
+
+.. table:: Gate-window results
+
+   ==============  ======  ==============================================================
+   Run             Result  Finding
+   ==============  ======  ==============================================================
+   framing         FAIL    After a STOP in the coherent pass the slot gates of every lane
+                           stay open, through the idle time and the next search, until the
+                           next pass starts (689 cycles in this run). ``slot_run`` clears
+                           only on the last broadcast, which an abandoned pass never sends
+   other eleven    PASS
+   ==============  ======  ==============================================================
+

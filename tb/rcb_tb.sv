@@ -938,6 +938,25 @@ module rcb_tb;
         word_mode = WORDS_NONE;
     endtask
 
+    // Level 4 and a start every third subframe, so that slot 1 is open
+    // alone in the coherent pass of subframe 4 after slot 0 is released
+    task automatic slot_one_alone();
+        end_search();
+        word_mode = WORDS_NONE;
+        register_write(ADDRESS_EVENTS, 32'h0000_00FF);
+        register_write(ADDRESS_LEVELS, 32'h0000_0002);
+        register_write(ADDRESS_START_PERIOD, 32'h0000_0003);
+        register_write(ADDRESS_BIN_STEP, 32'h0000_0140);
+        register_write(ADDRESS_THRESH, 32'h00FF_FFFF);
+        register_write(ADDRESS_CTRL, CTRL_START);
+        for (int subframe = 0; subframe < 6; subframe++) begin
+            send_subframe(16);
+        end
+        settle();
+        register_check(ADDRESS_SUBFRAME, 32'd6, 32'hFFFF_FFFF, "slot 1 alone");
+        end_search();
+    endtask
+
     // ========================================================================
     // Resets
     // ========================================================================
@@ -1364,6 +1383,280 @@ module rcb_tb;
     endtask
 
     // ========================================================================
+    // Clock-gate windows
+    // ========================================================================
+
+    // These checks read gate enables and operand registers inside the design,
+    // which exist only in the RTL. The RTL build of tb/gating.mk defines
+    // GATE_WINDOW_CHECKS, and netlist builds leave the block out.
+`ifdef GATE_WINDOW_CHECKS
+
+    localparam int RESET_SETTLE = 4;
+    localparam int UNIT_DRAIN   = 8;
+    localparam int LANE_DRAIN   = 20;
+    localparam int NEVER        = 1 << 30;
+
+    // Search state from the STATUS fields and the SUBFRAME count
+    wire [2:0]  status_phase     = dut.u_regs.phase;
+    wire [1:0]  status_slots     = dut.u_regs.slot_open;
+    wire        status_streaming = dut.u_regs.streaming;
+    wire [15:0] status_subframe  = dut.u_regs.subframe_count;
+
+    logic [2:0] phase_before;
+    logic [1:0] slots_before;
+    int         reset_since;
+    int         input_since;
+    int         update_since;
+    int         screen_since;
+    int         output_since;
+    int         lane_since[2];
+    int         pass_end_since;
+    bit         pass_streams;
+    bit         pass_abandoned;
+    bit [1:0]   energy_ran;
+
+    function automatic int aged(input int since, input bit window);
+        return window ? 0 : (since >= NEVER ? NEVER : since + 1);
+    endfunction
+
+    task automatic gate_check(input string unit, input string gate, input logic enable,
+                              input int since, input int drain);
+        if (enable !== 1'b0 && since > drain + 1 && reset_since > RESET_SETTLE) begin
+            fail($sformatf("gating: %s gate %s enabled %0d cycles outside its window (PHASE %0d, slots %b, STREAMING %b)",
+                           unit, gate, since, status_phase, status_slots, status_streaming));
+        end
+    endtask
+
+    // Gate enables by unit
+    wire [3:0] diff_enable = {dut.u_diff.u_unit_gate.enable, dut.u_diff.u_pair_gate.enable,
+                              dut.u_diff.u_product_gate.enable, dut.u_diff.u_sum_gate.enable};
+    wire [5:0] screen_enable = {dut.u_screen.u_unit_gate.enable, dut.u_screen.u_entry_gate.enable,
+                                dut.u_screen.g_detect[0].u_detect_gate.enable,
+                                dut.u_screen.g_detect[1].u_detect_gate.enable,
+                                dut.u_screen.g_detect[2].u_detect_gate.enable,
+                                dut.u_screen.g_detect[3].u_detect_gate.enable};
+    wire [1:0] bcast_enable = {dut.u_ctrl.u_bcast_gate1.enable, dut.u_ctrl.u_bcast_gate0.enable};
+    wire [6:0] output_enable = {dut.u_output.u_unit_gate.enable,
+                                dut.u_output.g_queue[0].u_entry_gate.enable,
+                                dut.u_output.g_queue[1].u_entry_gate.enable,
+                                dut.u_output.g_queue[2].u_entry_gate.enable,
+                                dut.u_output.g_queue[3].u_entry_gate.enable,
+                                dut.u_output.g_queue[4].u_entry_gate.enable,
+                                dut.u_output.g_queue[5].u_entry_gate.enable};
+
+    wire [5:0]   phasor_enable[BUILT_BINS];
+    wire [6:0]   lane_enable[BUILT_BINS][2];
+    wire [2:0]   energy_enable[BUILT_BINS][2];
+    wire [1:0]   capture_enable[BUILT_BINS];
+    wire [191:0] lane_operands[BUILT_BINS][2];
+    wire [19:0]  phasor_operands[BUILT_BINS][2];
+
+    for (genvar b = 0; b < BUILT_BINS; b++) begin : g_gating
+        assign phasor_enable[b] = {dut.g_bin[b].u_bin.u_phasor.u_phasor_gate.enable,
+                                   dut.g_bin[b].u_bin.u_phasor.u_frequency_gate.enable,
+                                   dut.g_bin[b].u_bin.u_phasor.u_phase0_gate.enable,
+                                   dut.g_bin[b].u_bin.u_phasor.u_phase1_gate.enable,
+                                   dut.g_bin[b].u_bin.u_phasor.u_output0_gate.enable,
+                                   dut.g_bin[b].u_bin.u_phasor.u_output1_gate.enable};
+        assign capture_enable[b] = {dut.g_bin[b].u_bin.u_bank.u_high_capture_gate.enable,
+                                    dut.g_bin[b].u_bin.u_bank.u_low_capture_gate.enable};
+        assign phasor_operands[b][0] = {dut.g_bin[b].u_bin.u_phasor.cos0, dut.g_bin[b].u_bin.u_phasor.sin0};
+        assign phasor_operands[b][1] = {dut.g_bin[b].u_bin.u_phasor.cos1, dut.g_bin[b].u_bin.u_phasor.sin1};
+
+        `define LANE_GATES(lane) \
+            {lane.u_slot_gate.enable, lane.u_operand_gate.enable, lane.u_product_gate.enable, \
+             lane.u_round_i_gate.enable, lane.u_round_q_gate.enable, lane.u_read_gate.enable, \
+             lane.u_write_gate.enable}
+        `define ENERGY_GATES(lane) \
+            {lane.u_metric_gate.enable, lane.u_square_gate.enable, lane.u_energy_gate.enable}
+        `define LANE_OPERANDS(lane) \
+            192'({lane.re_i, lane.re_q, lane.product_cos, lane.product_sin, lane.rotated_i, \
+                  lane.rotated_q, lane.read_i, lane.read_q, lane.write_word, lane.metric, \
+                  lane.square_high, lane.square_cross, lane.square_low})
+
+        assign lane_enable[b][0]   = `LANE_GATES(dut.g_bin[b].u_bin.u_lane0);
+        assign lane_enable[b][1]   = `LANE_GATES(dut.g_bin[b].u_bin.u_lane1);
+        assign energy_enable[b][0] = `ENERGY_GATES(dut.g_bin[b].u_bin.u_lane0);
+        assign energy_enable[b][1] = `ENERGY_GATES(dut.g_bin[b].u_bin.u_lane1);
+        assign lane_operands[b][0] = `LANE_OPERANDS(dut.g_bin[b].u_bin.u_lane0);
+        assign lane_operands[b][1] = `LANE_OPERANDS(dut.g_bin[b].u_bin.u_lane1);
+
+        `undef LANE_GATES
+        `undef ENERGY_GATES
+        `undef LANE_OPERANDS
+    end
+
+    localparam string DIFF_GATES[4]   = '{"u_unit_gate", "u_pair_gate", "u_product_gate", "u_sum_gate"};
+    localparam string SCREEN_GATES[6] = '{"u_unit_gate", "u_entry_gate", "g_detect[0]", "g_detect[1]",
+                                          "g_detect[2]", "g_detect[3]"};
+    localparam string PHASOR_GATES[6] = '{"u_phasor_gate", "u_frequency_gate", "u_phase0_gate",
+                                          "u_phase1_gate", "u_output0_gate", "u_output1_gate"};
+    localparam string LANE_GATES[7]   = '{"u_slot_gate", "u_operand_gate", "u_product_gate", "u_round_i_gate",
+                                          "u_round_q_gate", "u_read_gate", "u_write_gate"};
+    localparam string ENERGY_GATES[3] = '{"u_metric_gate", "u_square_gate", "u_energy_gate"};
+
+    logic [3:0] diff_held;
+    logic [5:0] screen_held;
+    logic [1:0] bcast_held;
+    logic [6:0] output_held;
+    logic [5:0] phasor_held[BUILT_BINS];
+    logic [6:0] lane_held[BUILT_BINS][2];
+    logic [2:0] energy_held[BUILT_BINS][2];
+    logic [1:0] capture_held[BUILT_BINS];
+
+    logic [15:0]  bcast_before[2];
+    logic [191:0] lane_before[BUILT_BINS][2];
+    logic [19:0]  phasor_before[BUILT_BINS][2];
+
+    initial begin
+        diff_held      = '0;
+        screen_held    = '0;
+        bcast_held     = '0;
+        output_held    = '0;
+        phase_before   = 3'd0;
+        slots_before   = 2'b00;
+        reset_since    = 0;
+        input_since    = NEVER;
+        update_since   = NEVER;
+        screen_since   = NEVER;
+        output_since   = NEVER;
+        lane_since     = '{NEVER, NEVER};
+        pass_end_since = NEVER;
+        pass_streams   = 1'b0;
+        pass_abandoned = 1'b0;
+        energy_ran     = 2'b00;
+    end
+
+    // Sampled on the falling edge, when every enable and register has settled.
+    // Each enable is judged one cycle late, against windows that include the
+    // present cycle, because a gate opens with the command that changes PHASE.
+    always @(negedge clk) begin
+        reset_since = !rst_n ? 0 : aged(reset_since, 1'b0);
+
+        // coherent pass ends, and whether each owes a stream
+        if (phase_before == 3'd3 && status_phase != 3'd3) begin
+            pass_end_since = 0;
+            pass_streams = 1'b0;
+            pass_abandoned = status_phase == 3'd4;
+        end
+        else if (pass_end_since < NEVER) begin
+            pass_end_since++;
+        end
+        if (pass_end_since <= 2 && status_streaming) begin
+            pass_streams = 1'b1;
+        end
+
+        // windows of the gated-unit table
+        input_since  = aged(input_since, status_phase == 3'd1 && status_subframe != 16'd0);
+        update_since = aged(update_since, status_phase == 3'd2 || (status_phase != 3'd0 && phase_before == 3'd0));
+
+        // The screen also runs at the end of a pass that owes a stream, to
+        // write BEST_BIN into the DETECT record as the register map requires.
+        screen_since = aged(screen_since, update_since == 0 || (pass_streams && pass_end_since <= LANE_DRAIN));
+        output_since = aged(output_since, status_streaming);
+        for (int j = 0; j < 2; j++) begin
+            lane_since[j] = aged(lane_since[j], status_phase == 3'd3 && status_slots[j]);
+        end
+
+        if (checks_on) begin
+            for (int g = 0; g < 4; g++) begin
+                gate_check("differential unit", DIFF_GATES[g], diff_held[3 - g], input_since, UNIT_DRAIN);
+            end
+            for (int g = 0; g < 6; g++) begin
+                gate_check("screen", SCREEN_GATES[g], screen_held[5 - g], screen_since, UNIT_DRAIN);
+            end
+            for (int j = 0; j < 2; j++) begin
+                gate_check($sformatf("slot %0d RE operand register", j), $sformatf("u_bcast_gate%0d", j),
+                           bcast_held[j], lane_since[j], UNIT_DRAIN);
+            end
+            for (int g = 0; g < 7; g++) begin
+                gate_check("output unit", g == 0 ? "u_unit_gate" : $sformatf("g_queue[%0d]", g - 1),
+                           output_held[6 - g], output_since, UNIT_DRAIN);
+            end
+            for (int b = 0; b < BUILT_BINS; b++) begin
+                for (int g = 0; g < 6; g++) begin
+                    gate_check($sformatf("phasor generator of bin %0d", b), PHASOR_GATES[g],
+                               phasor_held[b][5 - g], update_since, UNIT_DRAIN);
+                end
+                gate_check($sformatf("stream capture of bin %0d", b), "u_low_capture_gate",
+                           capture_held[b][0], output_since, UNIT_DRAIN);
+                gate_check($sformatf("stream capture of bin %0d", b), "u_high_capture_gate",
+                           capture_held[b][1], output_since, UNIT_DRAIN);
+                for (int j = 0; j < 2; j++) begin
+                    for (int g = 0; g < 7; g++) begin
+                        gate_check($sformatf("lane of slot %0d in bin %0d", j, b), LANE_GATES[g],
+                                   lane_held[b][j][6 - g], lane_since[j], LANE_DRAIN);
+                    end
+                    for (int g = 0; g < 3; g++) begin
+                        gate_check($sformatf("energy metric of slot %0d in bin %0d", j, b), ENERGY_GATES[g],
+                                   energy_held[b][j][2 - g], lane_since[j], LANE_DRAIN);
+                    end
+                end
+            end
+        end
+
+        diff_held    = diff_enable;
+        screen_held  = screen_enable;
+        bcast_held   = bcast_enable;
+        output_held  = output_enable;
+        phasor_held  = phasor_enable;
+        lane_held    = lane_enable;
+        energy_held  = energy_enable;
+        capture_held = capture_enable;
+
+        // Energy metrics run only in the pass that owes a stream, and only in
+        // one slot. The stream is known once the pass has ended.
+        for (int b = 0; b < BUILT_BINS; b++) begin
+            for (int j = 0; j < 2; j++) begin
+                if (energy_enable[b][j] != 3'b000) begin
+                    energy_ran[j] = 1'b1;
+                end
+            end
+        end
+        if (pass_end_since == LANE_DRAIN) begin
+            if (checks_on && reset_since > RESET_SETTLE && !pass_abandoned) begin
+                if (energy_ran != 2'b00 && !pass_streams) begin
+                    fail($sformatf("gating: energy metric of slots %b ran in a coherent pass that owes no stream", energy_ran));
+                end
+                if (energy_ran == 2'b11) begin
+                    fail("gating: energy metrics of both slots ran in one coherent pass");
+                end
+            end
+            energy_ran = 2'b00;
+        end
+        if (status_phase == 3'd3 && phase_before != 3'd3) begin
+            energy_ran = 2'b00;
+        end
+
+        // A closed slot's operands hold through the coherent pass
+        for (int j = 0; j < 2; j++) begin
+            if (checks_on && reset_since > RESET_SETTLE && status_phase == 3'd3 && phase_before == 3'd3
+                && !status_slots[j] && !slots_before[j]) begin
+                if ((j == 0 ? dut.u_ctrl.bcast_re0 : dut.u_ctrl.bcast_re1) !== bcast_before[j]) begin
+                    fail($sformatf("gating: RE operand register of closed slot %0d changed in the coherent pass", j));
+                end
+                for (int b = 0; b < BUILT_BINS; b++) begin
+                    if (lane_operands[b][j] !== lane_before[b][j]) begin
+                        fail($sformatf("gating: lane operands of closed slot %0d in bin %0d changed in the coherent pass", j, b));
+                    end
+                    if (phasor_operands[b][j] !== phasor_before[b][j]) begin
+                        fail($sformatf("gating: phasor of closed slot %0d in bin %0d changed in the coherent pass", j, b));
+                    end
+                end
+            end
+        end
+        bcast_before[0] = dut.u_ctrl.bcast_re0;
+        bcast_before[1] = dut.u_ctrl.bcast_re1;
+        lane_before     = lane_operands;
+        phasor_before   = phasor_operands;
+
+        phase_before = status_phase;
+        slots_before = status_slots;
+    end
+
+`endif
+
+    // ========================================================================
     // Runs
     // ========================================================================
 
@@ -1465,9 +1758,14 @@ module rcb_tb;
                     fail($sformatf("subframe interval of %0d cycles is over %0d", longest_subframe, SUBFRAME_BUDGET));
                 end
             end
-            "idle", "onestart", "saturation", "contention", "wrap", "regport": begin
+            "idle", "onestart", "saturation", "wrap", "regport": begin
                 load_case(test_name);
                 replay();
+            end
+            "contention": begin
+                load_case("contention");
+                replay();
+                slot_one_alone();
             end
             "framing": begin
                 load_case("framing");
