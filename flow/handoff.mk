@@ -9,16 +9,18 @@ HANDOFF_WORK     = $(FLOW_WORK)/results/ihp-sg13g2/rcb
 HANDOFF_FINAL    = $(FLOW_RESULTS)/6_final
 HANDOFF_RC       = $(HANDOFF_WORK)/handoff-rc
 HANDOFF_SPEF     = $(HANDOFF_RC)/rcb_typ.spef
+HANDOFF_SPEFS    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RC)/rcb_$(corner).spef)
 HANDOFF_SDC      = $(HANDOFF_WORK)/handoff-sdc
 HANDOFF_POWER    = $(BUILD)/measure/power/report.txt
+HANDOFF_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 .PHONY: handoff handoff-clean
 .PRECIOUS: $(HANDOFF_WORK)/handoff-%/check.figures
 
-handoff: $(HANDOFF)/MANIFEST
+handoff: $(HANDOFF)/CHECKS
 
 handoff-clean:
-	rm -rf $(HANDOFF) $(addprefix $(HANDOFF_WORK)/handoff-,$(HANDOFF_CORNERS) rc sdc)
+	rm -rf $(HANDOFF) $(addprefix $(HANDOFF_WORK)/handoff-,$(HANDOFF_CORNERS) rc sdc checks)
 
 # ----------------------------------------------------------------------------
 # Final layout
@@ -38,11 +40,12 @@ $(HANDOFF_POWER): $(HANDOFF_FINAL).odb
 # ----------------------------------------------------------------------------
 
 # The escaped slashes of the clock tree names are made plain in a copy of
-# the final database, from which the netlist, the parasitics and every view
-# are written. The platform ships nominal extraction rules only, so one
-# parasitics file serves every corner.
-$(HANDOFF_RC)/rcb.odb $(HANDOFF_RC)/rcb.v $(HANDOFF_SPEF) &: $(HANDOFF_FINAL).odb \
-        scripts/handoff_database.tcl scripts/handoff_ports.tcl
+# the final database, from which the netlists, the parasitics and every view
+# are written. The platform ships nominal extraction rules only, so the slow
+# and fast files are the nominal extraction with its capacitance scaled, and
+# the timing views are all written from the nominal file.
+$(HANDOFF_RC)/rcb.odb $(HANDOFF_RC)/rcb.v $(HANDOFF_RC)/rcb_powered.v $(HANDOFF_RC)/parasitics.txt \
+        $(HANDOFF_SPEFS) &: $(HANDOFF_FINAL).odb scripts/handoff_database.tcl scripts/handoff_ports.tcl
 	$(ORFS) FLOW_VARIANT=handoff-rc CORNERS= run RUN_SCRIPT=$(CURDIR)/scripts/handoff_database.tcl \
 	    RUN_LOG_NAME_STEM=handoff_database HANDOFF_ODB=$(HANDOFF_FINAL).odb
 
@@ -95,18 +98,18 @@ $(HANDOFF_SDC)/rcb_%.sdc: flow/rcb_%.sdc $(HANDOFF_RC)/rcb.odb $(HANDOFF_SPEF) \
 # Collection
 # ----------------------------------------------------------------------------
 
-# The final netlist must hold no fill, decap or antenna cell, and the three
+# Neither netlist may hold a fill, decap or antenna cell, and the three
 # abstracts must be one file.
 $(HANDOFF)/MANIFEST: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/handoff-$(corner)/check.txt) \
-        $(HANDOFF_SDC)/rcb_func.sdc $(HANDOFF_SDC)/rcb_shift.sdc $(HANDOFF_RC)/rcb.v $(HANDOFF_SPEF) \
-        $(HANDOFF_POWER) $(HANDOFF_FINAL).gds
+        $(HANDOFF_SDC)/rcb_func.sdc $(HANDOFF_SDC)/rcb_shift.sdc $(HANDOFF_RC)/rcb.v $(HANDOFF_RC)/rcb_powered.v \
+        $(HANDOFF_SPEFS) $(HANDOFF_RC)/parasitics.txt $(HANDOFF_POWER) $(HANDOFF_FINAL).gds scripts/handoff_notes.py
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(HANDOFF_FINAL).gds $(HANDOFF)/rcb.gds
-	cp $(HANDOFF_RC)/rcb.v $(HANDOFF)/rcb.v
-	! grep -E '^\s*sg13g2_(fill|decap|antenna)' $(HANDOFF)/rcb.v
+	cp $(HANDOFF_RC)/rcb.v $(HANDOFF_RC)/rcb_powered.v $(HANDOFF)/
+	! grep -E '^\s*sg13g2_(fill|decap|antenna)' $(HANDOFF)/rcb.v $(HANDOFF)/rcb_powered.v
 	cp $(HANDOFF_SDC)/rcb_func.sdc $(HANDOFF_SDC)/rcb_shift.sdc $(HANDOFF)/
-	cp $(HANDOFF_SPEF) $(HANDOFF)/rcb_typ.spef
+	cp $(HANDOFF_SPEFS) $(HANDOFF)/
 	cp $(HANDOFF_POWER) $(HANDOFF)/rcb_power.txt
 	cp $(HANDOFF_WORK)/handoff-typ/$(HANDOFF_TOP).lef $(HANDOFF)/rcb.lef
 	for corner in $(HANDOFF_CORNERS); do \
@@ -115,5 +118,18 @@ $(HANDOFF)/MANIFEST: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/handoff
 	    cp $$run/$(HANDOFF_TOP)_$$corner.lib $(HANDOFF)/rcb_$$corner.lib || exit 1; \
 	    cp $$run/check.txt $(HANDOFF)/rcb_check_$$corner.txt || exit 1; \
 	done
-	cd $(HANDOFF) && sha256sum rcb* > MANIFEST
+	$(PYTHON_EXE) scripts/handoff_notes.py $(HANDOFF) $(HANDOFF_RC)/parasitics.txt
+	cd $(HANDOFF) && sha256sum README rcb* > MANIFEST
 	cat $(HANDOFF)/MANIFEST
+
+# ----------------------------------------------------------------------------
+# Checks of the delivery
+# ----------------------------------------------------------------------------
+
+# A failed check removes the manifest, so that the next run collects the
+# views again and repeats every check.
+$(HANDOFF)/CHECKS: $(HANDOFF)/MANIFEST scripts/handoff_check.py scripts/handoff_constraints.tcl \
+        scripts/check_gds_layers.py
+	$(PYTHON_EXE) scripts/handoff_check.py $(HANDOFF) --tech-lef $(HANDOFF_TECH_LEF) \
+	    --constraints scripts/handoff_constraints.tcl --gds-layers scripts/check_gds_layers.py \
+	    --logs $(HANDOFF_WORK)/handoff-checks || { rm -f $(HANDOFF)/MANIFEST; exit 1; }

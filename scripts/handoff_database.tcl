@@ -39,7 +39,9 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 puts "handoff: $renamed names with an escaped slash made plain"
 
 write_db $results/rcb.odb
-write_verilog -remove_cells [find_physical_only_masters] $results/rcb.v
+set physical [find_physical_only_masters]
+write_verilog -remove_cells $physical $results/rcb.v
+write_verilog -include_pwr_gnd -remove_cells $physical $results/rcb_powered.v
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -73,13 +75,8 @@ if {$cuts == 0} {
     exit 1
 }
 
-set spef $results/rcb_typ.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
-write_spef $spef
-
-# A name that holds a slash would be taken for a path, so the file's
-# divider becomes a bar. It is changed in place, since the two lines have
+# A name that holds a slash would be taken for a path, so the divider of
+# each file becomes a bar. It is changed in place, since the two lines have
 # one length.
 set slash 0
 foreach inst [$block getInsts] {
@@ -88,7 +85,12 @@ foreach inst [$block getInsts] {
         break
     }
 }
-if {$slash} {
+
+proc write_parasitics {spef slash} {
+    write_spef $spef
+    if {!$slash} {
+        return
+    }
     set channel [open $spef r+]
     set head [read $channel 4096]
     set offset [string first "*DIVIDER /" $head]
@@ -100,4 +102,23 @@ if {$slash} {
     puts -nonewline $channel "*DIVIDER |"
     close $channel
 }
-puts "handoff: parasitics from [file tail [file normalize $rules]], $cuts cut layers, in $spef"
+
+# The platform ships nominal rules only. Slow and fast scale the ground and
+# coupling capacitance by 1.12 and 0.88, as the block's sign-off and clock
+# report do, and leave the resistance nominal. The factors of adjust_rc
+# count from the extracted values, not from the previous call.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+
+set source_name [file tail [file normalize $rules]]
+set notes {}
+foreach {corner scale} {typ 1.0 slow 1.12 fast 0.88} {
+    adjust_rc -cc_factor $scale -gndc_factor $scale
+    write_parasitics $results/rcb_$corner.spef $slash
+    lappend notes [format "%-5s %-5s %s" $corner $scale $source_name]
+}
+
+set channel [open $results/parasitics.txt w]
+puts $channel [join $notes "\n"]
+close $channel
+puts "handoff: parasitics from $source_name, $cuts cut layers, in $results"
