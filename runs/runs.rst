@@ -45,6 +45,12 @@ the flow's design area (cells and macros).
    3      87f30da 1,867 x 1,244        global route  +0.10     0        +0.25 (b)  0         n/a    n/r          2026-12-25-clean-run
    3      87f30da 1,867 x 1,244        route         n/r       n/r      n/r        n/a       0      1,324,858    2026-12-25-clean-run
    3      87f30da 1,867 x 1,244        sign-off      +0.58     0        +0.080     n/a       0      1,324,858    2026-12-25-clean-run
+   3      (d) a1  1,867 x 1,244        clock tree    +0.03     n/r      n/r        n/a       n/a    1,325,946    2026-12-25-power-attempts
+   3      (d) a2  1,867 x 1,244        clock tree    -0.01     n/r      n/r        n/a       n/a    1,322,699    2026-12-25-power-attempts
+   3      (d) b   1,867 x 1,244        clock tree    -0.04     n/r      n/r        n/a       n/a    1,261,098    2026-12-25-power-attempts
+   3      (d) c   1,867 x 1,244        clock tree    +0.02     n/r      n/r        n/a       n/a    1,307,554    2026-12-25-power-attempts
+   3      (d) abc 1,867 x 1,244        clock tree    +0.11     n/r      n/r        n/a       n/a    1,249,936    2026-12-25-power-attempts
+   3      (d) abc 1,867 x 1,244        global route  +0.32     n/r      n/r        0         n/a    1,250,843    2026-12-25-power-attempts
    =====  ======= ===================  ============  ========  =======  =========  ========  =====  ===========  ===========================
 
 n/a: the stage has no such figure. n/r: not read from this run's reports.
@@ -59,6 +65,11 @@ column of route rows counts the router's violations, that of the sign-off
 row the kit's deck.
 The clock-tree row is the stage report, which ORFS writes before the
 project's own post-tree repair, so it shows the slack before that repair.
+(d) marks the power trials a1, a2, b, c and their combination abc, run from
+working trees on the placement of 87f30da (a1, a2, b) or on a placement of
+their own (c, abc). Their clock-tree rows are read after the post-tree
+repair, on the estimate at the slow corner without margin, and their area
+is that of the cells and macros in the database.
 
 The BINS = 3 runs on the 1,851 x 1,234 um core were synthesized from the
 working tree of commit 40b7308 while the DETECT best-bin write of cdda4ec was

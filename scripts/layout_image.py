@@ -116,6 +116,7 @@ SHARED_UNITS = [
     (("u_diff",),             "differential",  0xd62728),
     (("u_screen",),           "screen",        0xf28e2b),
     (("u_ctrl",),             "sequencer",     0x8c564b),
+    (("u_bank_seq",),         "bank sequencer", 0x1b1b1b),
     (("u_output",),           "output",        0xf2cf3a),
     (("u_regport", "u_regs"), "register port", 0x7a7a16),
 ]
