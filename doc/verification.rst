@@ -235,12 +235,16 @@ holds bit 10 of the subframe count at 0.
 
 .. table:: Mutants caught
 
-   ==========  =====  ======  =====
-   Draw        Bar    Before  After
-   ==========  =====  ======  =====
-   All         26     26      26
-   Control     14     16      17
-   ==========  =====  ======  =====
+   ==========  =====  ========  ===================
+   Draw        Bar    Run c8    Shared bank sequencer
+   ==========  =====  ========  ===================
+   All         26     26        26
+   Control     14     17        18
+   ==========  =====  ========  ===================
+
+The second column is the draw on the RTL of commit ca0976c, which holds the
+shared bank sequencer. The draw is made anew from the changed RTL, so its
+mutants differ from those of c8.
 
 The gate-window checks of section 6.1 do not take part in the draw. The
 draw builds the bench on the RTL as Yosys reads it, flattened and with its
@@ -272,10 +276,6 @@ gives up on them within its time limit, so they count as survivors.
    rcb_screen.v:                Equivalent. START is taken only while no search is active,
    ``search_start`` does not    and a search ends only after its update, by which time
    clear ``stage_active``       ``stage_active`` has shifted out
-   rcb_bank.v, bin 0:           Equivalent. The register then holds at ``coh_start`` and loads
-   ``coh_start`` inverted as    in the next cycle, three cycles before the first bank read of
-   the load of ``slot_read``    the pass. ``slot_open`` and ``slot_first`` change only in the
-                                update, so the value read is the same
    rcb_diff.v: ``pair_valid``   Equivalent under the specified reset. The unit clock runs
    never reset                  during reset, and ``pair_valid`` loads the capture strobe,
                                 which is low while the sequencer is in reset, at the first
@@ -317,6 +317,9 @@ reset exempts the first four cycles after ``rst_n`` rises.
    slot j
    Output unit, stream         unit gate, six queue gates, both capture   STREAMING                             8
    capture                     gates of every bank
+   Bank sequencer              sequencer gate                             PHASE 3                               20
+   Bank pin registers, each    control gate of the bank                   PHASE 3 or STREAMING                  20
+   bin
    ==========================  =========================================  ====================================  =====
 
 A second check holds the operands of a closed slot through the coherent
@@ -333,17 +336,20 @@ not masked by ``slot_run[0]``, the contention run failed on the write gate of
 lane 0 while only slot 1 was open. With the read-data registers of the lane
 clocked by ``clk``, the contention run failed on the operands of closed
 slot 1. The contention run gained a short search in which slot 1 is open
-alone, since no other run reaches that state.
+alone, since no other run reaches that state. With the gate enable of the bank sequencer, and then that of bank 0's
+pin registers, tied high, the idle run failed on that gate.
 
 .. table:: Gate-window results
 
    ==============  ======  ==============================================================
    Run             Result  Finding
    ==============  ======  ==============================================================
-   framing         FAIL    After a STOP in the coherent pass the slot gates of every lane
-                           stay open, through the idle time and the next search, until the
-                           next pass starts (689 cycles in this run). ``slot_run`` clears
-                           only on the last broadcast, which an abandoned pass never sends
+   framing         PASS    Failed on the RTL before commit 95d0af4: after a STOP in the
+                           coherent pass the slot gates of every lane stayed open, through
+                           the idle time and the next search, until the next pass started
+                           (689 cycles in this run). ``slot_run`` cleared only on the last
+                           broadcast, which an abandoned pass never sends. The sequencer
+                           now ends an abandoned pass once its REs have drained
    other eleven    PASS
    ==============  ======  ==============================================================
 

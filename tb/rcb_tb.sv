@@ -1410,6 +1410,7 @@ module rcb_tb;
     int         screen_since;
     int         output_since;
     int         lane_since[2];
+    int         pass_since;
     int         pass_end_since;
     bit         pass_streams;
     bit         pass_abandoned;
@@ -1448,6 +1449,8 @@ module rcb_tb;
     wire [6:0]   lane_enable[BUILT_BINS][2];
     wire [2:0]   energy_enable[BUILT_BINS][2];
     wire [1:0]   capture_enable[BUILT_BINS];
+    wire         bank_enable[BUILT_BINS];
+    wire         sequencer_enable = dut.u_bank_seq.u_seq_gate.enable;
     wire [191:0] lane_operands[BUILT_BINS][2];
     wire [19:0]  phasor_operands[BUILT_BINS][2];
 
@@ -1460,6 +1463,7 @@ module rcb_tb;
                                    dut.g_bin[b].u_bin.u_phasor.u_output1_gate.enable};
         assign capture_enable[b] = {dut.g_bin[b].u_bin.u_bank.u_high_capture_gate.enable,
                                     dut.g_bin[b].u_bin.u_bank.u_low_capture_gate.enable};
+        assign bank_enable[b] = dut.g_bin[b].u_bin.u_bank.u_control_gate.enable;
         assign phasor_operands[b][0] = {dut.g_bin[b].u_bin.u_phasor.cos0, dut.g_bin[b].u_bin.u_phasor.sin0};
         assign phasor_operands[b][1] = {dut.g_bin[b].u_bin.u_phasor.cos1, dut.g_bin[b].u_bin.u_phasor.sin1};
 
@@ -1503,6 +1507,8 @@ module rcb_tb;
     logic [6:0] lane_held[BUILT_BINS][2];
     logic [2:0] energy_held[BUILT_BINS][2];
     logic [1:0] capture_held[BUILT_BINS];
+    logic       bank_held[BUILT_BINS];
+    logic       sequencer_held;
 
     logic [15:0]  bcast_before[2];
     logic [191:0] lane_before[BUILT_BINS][2];
@@ -1521,6 +1527,8 @@ module rcb_tb;
         screen_since   = NEVER;
         output_since   = NEVER;
         lane_since     = '{NEVER, NEVER};
+        pass_since     = NEVER;
+        sequencer_held = 1'b0;
         pass_end_since = NEVER;
         pass_streams   = 1'b0;
         pass_abandoned = 1'b0;
@@ -1557,6 +1565,7 @@ module rcb_tb;
         for (int j = 0; j < 2; j++) begin
             lane_since[j] = aged(lane_since[j], status_phase == 3'd3 && status_slots[j]);
         end
+        pass_since = aged(pass_since, status_phase == 3'd3);
 
         if (checks_on) begin
             for (int g = 0; g < 4; g++) begin
@@ -1573,7 +1582,10 @@ module rcb_tb;
                 gate_check("output unit", g == 0 ? "u_unit_gate" : $sformatf("g_queue[%0d]", g - 1),
                            output_held[6 - g], output_since, UNIT_DRAIN);
             end
+            gate_check("bank sequencer", "u_seq_gate", sequencer_held, pass_since, LANE_DRAIN);
             for (int b = 0; b < BUILT_BINS; b++) begin
+                gate_check($sformatf("bank pin registers of bin %0d", b), "u_control_gate", bank_held[b],
+                           pass_since < output_since ? pass_since : output_since, LANE_DRAIN);
                 for (int g = 0; g < 6; g++) begin
                     gate_check($sformatf("phasor generator of bin %0d", b), PHASOR_GATES[g],
                                phasor_held[b][5 - g], update_since, UNIT_DRAIN);
@@ -1603,6 +1615,8 @@ module rcb_tb;
         lane_held    = lane_enable;
         energy_held  = energy_enable;
         capture_held = capture_enable;
+        bank_held    = bank_enable;
+        sequencer_held = sequencer_enable;
 
         // Energy metrics run only in the pass that owes a stream, and only in
         // one slot. The stream is known once the pass has ended.
