@@ -70,7 +70,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set port_clocks [rcb_size_late_port_clocks $port_skew_limit]
 puts "eco: $port_clocks clock buffers sized up for port registers"
-if {$setup >= $setup_margin && $hold >= $hold_margin && [llength $slow_pins] == 0 && $port_clocks == 0} {
+set port_early [rcb_pad_early_port_clocks $port_skew_limit 0]
+puts "eco: $port_early leaf nets with port registers over $port_skew_limit ns early"
+if {$setup >= $setup_margin && $hold >= $hold_margin && [llength $slow_pins] == 0 && $port_clocks == 0 && $port_early == 0} {
   puts "eco: no violation, the routed database is kept"
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco.odb
   exit
@@ -110,6 +112,15 @@ foreach pin $slow_pins {
   puts "eco: eco_slew_$count ahead of [get_full_name $pin]"
   incr count
 }
+
+# Early port registers get clock buffers ahead of them, as after the tree
+set port_pads 0
+for {set round 1} {$round <= 4} {incr round} {
+  set padded [rcb_pad_early_port_clocks $port_skew_limit]
+  if {$padded == 0} { break }
+  incr port_pads $padded
+}
+puts "eco: $port_pads clock buffers ahead of early port registers"
 
 # The resizer's hold repair inserted nothing on the extracted database, so
 # each hold miss gets a delay cell ahead of its endpoint pin, where the

@@ -80,3 +80,47 @@ proc rcb_size_late_port_clocks {limit} {
   }
   return [dict size $drivers]
 }
+
+# Port registers earlier than limit (ns, slow corner) before their clock's
+# mean get an sg13g2_buf_2 ahead of their clock pins, one a call, shared by
+# the early registers of one leaf net. With the tree's latency padding taken
+# out, the registers on shallow branches come up to 1.7 ns early. Returns
+# the number of buffers inserted, or with apply 0 the number it would insert.
+proc rcb_pad_early_port_clocks {limit {apply 1}} {
+  set registers [rcb_port_registers]
+  set groups [dict create]
+  foreach clock {clk reg_clk} {
+    set sum 0.0
+    set count 0
+    set members [dict create]
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || [string match *INF* $arrival]} { continue }
+      set sum [expr {$sum + $arrival}]
+      incr count
+      dict set members [get_full_name $pin] $arrival
+    }
+    if {$count == 0} { continue }
+    set mean [expr {$sum / $count}]
+
+    dict for {name cell} $registers {
+      foreach pin [get_pins -quiet -of_objects $cell] {
+        if {![dict exists $members [get_full_name $pin]]} { continue }
+        set early [expr {$mean - [dict get $members [get_full_name $pin]]}]
+        if {$early <= $limit} { continue }
+        dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+  }
+
+  if {!$apply} {
+    return [dict size $groups]
+  }
+  set buffer_cell [lindex [get_lib_cells */sg13g2_buf_2] 0]
+  dict for {net pins} $groups {
+    set index [incr ::rcb_port_pad_count]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
+      -buffer_name delaybuf_port_$index -net_name delaynet_port_$index
+  }
+  return [dict size $groups]
+}

@@ -73,6 +73,15 @@ for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -placement
 }
 
+for {set round 1} {$round <= 20} {incr round} {
+  set padded [rcb_pad_early_port_clocks 0.30]
+  puts "post_cts: early port registers round $round, $padded clock buffers inserted"
+  if {$padded == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 source $::env(RCB_FLOW)/scan_order.tcl
 estimate_parasitics -placement
 
