@@ -452,6 +452,16 @@ at either reset.
    shift  scan_mode = 1, scan_en = 1      clk and reg_clk 40 ns, one phase
    =====  ==============================  ===================================
 
+The ``clk`` tree is built without latency padding between its gated
+branches, since padding above a gate runs in every cycle, idle included.
+Skew between branches is left to timing repair, with two exceptions. The
+SRAMs are clocked at least 0.80 ns (slow corner) and 0.35 ns (fast corner)
+before the registers' mean arrival, to give their read path time. Every
+register on a port path is clocked within 0.5 ns of that mean, because the
+port budgets count from it, and registers on shallow branches get delay at
+their clock pins for it. The scan chains visit their flops by clock branch,
+so that few shift paths cross between skewed branches.
+
 6. Memories
 ===========
 
@@ -573,3 +583,9 @@ reason from a report, a review finding or a failing test, and is named in
 the run record that follows it. The outline is derived again only when the
 measured cell area moves by more than 2% for a reason other than the hold
 margin of section 8.
+
+The RTL has changed once since the freeze, for the one-start power ratio of
+68.0% in run c8 (the run record of the power attempts). The shared bank
+sequencer of section 2 replaced three copies of the coherent-pass timing,
+and a STOP in the coherent pass now ends the sequencer's pass. The cell and
+macro area at the clock tree fell by 1.2% with it.

@@ -91,10 +91,11 @@ export POST_DETAIL_PLACE_TCL          = $(RCB_FLOW)/post_place.tcl
 # 0.080 ns at sign-off. Most of the flow's delay cells sat on scan hops
 # between skewed branches. With the chains ordered by clock branch after the
 # tree (scan_order.tcl) those hops are few, so 0.10 ns is kept here and the
-# ECO repairs the rest on extracted parasitics, 0.06 ns above the 0.045 ns
-# by which sign-off read below the ECO in c8.
+# ECO repairs the rest on extracted parasitics. Sign-off read 0.045 ns below
+# the ECO in c8, and the ECO inserts its delay cells in one pass, which on
+# the combined trial ended 0.014 ns under its target, so it aims at 0.10 ns.
 export HOLD_SLACK_MARGIN              ?= 0.10
-export ECO_HOLD_MARGIN                ?= 0.06
+export ECO_HOLD_MARGIN                ?= 0.10
 export SETUP_SLACK_MARGIN             ?= 0.3
 export CAP_MARGIN                     ?= 15
 export SLEW_MARGIN                    ?= 15

@@ -20,13 +20,15 @@ proc rcb_read_parasitics {odb} {
     puts "eco: parasitics from $::env(ECO_SPEF_SLOW) and $::env(ECO_SPEF_FAST)"
     return
   }
-  set spef $::env(RESULTS_DIR)/5_4_eco.spef
-  file delete $spef
-  exec env ECO_EXTRACT_ODB=$odb ECO_EXTRACT_SPEF=$spef \
+  set slow $::env(RESULTS_DIR)/5_4_eco_slow.spef
+  set fast $::env(RESULTS_DIR)/5_4_eco_fast.spef
+  file delete $slow $fast
+  exec env ECO_EXTRACT_ODB=$odb ECO_EXTRACT_SPEF_SLOW=$slow ECO_EXTRACT_SPEF_FAST=$fast \
     $::env(OPENROAD_EXE) -no_splash -no_init -exit -threads 1 $::env(RCB_FLOW)/eco_extract.tcl \
     > $::env(LOG_DIR)/5_4_eco_extract.log 2>@1
-  read_spef $spef
-  puts "eco: parasitics extracted from $odb with $::env(RCX_RULES)"
+  read_spef -corner slow $slow
+  read_spef -corner fast $fast
+  puts "eco: parasitics extracted from $odb with $::env(RCX_RULES), capacitance x 1.12 slow and x 0.88 fast"
 }
 rcb_read_parasitics $::env(RESULTS_DIR)/5_route.odb
 
@@ -144,8 +146,16 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$misses == 0} { break }
   puts "eco: round $round, $misses hold misses, [llength $pins] delay cells"
   foreach pin $pins {
+    # A macro's origin can lie hundreds of microns from its pin, and the
+    # delay cell's weak output must not drive that far.
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    lassign [$inst getLocation] x y
+    if {[[$inst getMaster] isBlock]} {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      lassign [$inst getLocation] x y
+    }
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     insert_buffer -buffer_cell $delay_cell -load_pins $pin \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \

@@ -90,7 +90,7 @@ Yosys, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command that CI runs: model self-checks, `signoff run --only lock,design,bench,coverage`, the mutant check, the flow through placement with its checks, and `signoff run --early` on the placed database |
+| `make test` | The test command that CI runs: model self-checks, the clock-gate window checks on the RTL (`make bench-gating`), `signoff run --only lock,design,bench,coverage`, the mutant check, the flow through placement with its checks, and `signoff run --early` on the placed database |
 | `make signoff` | The level from a clean checkout to GDS (`route`, `eco`, `finish`), `signoff run signoff/rcb.toml` in both modes, and the project's own checks below; one line a step in `build/signoff-steps/summary.txt` |
 | `make scan-sim` | Shift simulation of the eight chains of the final netlist (Icarus) |
 | `make xcheck`, `make xcheck-rtl` | Four-state reset check of the final netlist and of the RTL (Icarus) |
@@ -99,7 +99,8 @@ Yosys, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit
 | `make gds-layers` | Fails on any TopMetal2 shape in the GDS |
 | `make power-final` | Power at the typical corner on the final netlist with the flow's SPEF: both ratios, gated flops, idle operands |
 | `make wire-model` | Fits the flow's layer RC to sign-off's extraction of the final layout |
-| `make handoff` | GDS, LEF, Liberty for slow, typical and fast (one corner a session), netlist, SPEF, SDC of both modes and the power report, in `build/handoff/` |
+| `make handoff` | The delivery in `build/handoff/`: GDS, LEF, Liberty for slow, typical and fast (one corner a session), netlists with and without supply pins, SPEF for each corner, SDC of both modes, the power report and summary, and `CHECKS`, the delivery's own checks (LEF against GDS, no TopMetal2, plain SDC loading on the netlist with no unconstrained endpoint, Liberty pins, SPEF scaling, power figures) |
+| `make bench-gating` | The twelve testbench runs on the RTL with the clock-gate window and closed-slot operand checks |
 | `make bench` | The twelve testbench runs under Verilator |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` | The flow stages, into `build/rcb/` |
