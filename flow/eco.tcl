@@ -60,6 +60,23 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_IHPSG13_*" *]
   lappend slow_pins $pin
 }
 
+# Capacitance
+# A port buffer left at sg13g2_buf_1 far from its pin read 314 fF at sign-off
+# in run c10, against its 300 fF, so every driver over its limit on this
+# extraction is sized up below.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set text [sta::redirect_string_end]
+set heavy_pins {}
+foreach line [split $text "\n"] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    if {[lsearch -exact $heavy_pins $name] < 0} {
+      lappend heavy_pins $name
+      puts "eco: $name over its capacitance limit"
+    }
+  }
+}
+
 # Port registers
 source $::env(RCB_FLOW)/port_skew.tcl
 set port_skew_limit [expr {[info exists ::env(ECO_PORT_SKEW)] ? $::env(ECO_PORT_SKEW) : 0.45}]
@@ -74,7 +91,8 @@ set port_clocks [rcb_size_late_port_clocks $port_skew_limit]
 puts "eco: $port_clocks clock buffers sized up for port registers"
 set port_early [rcb_pad_early_port_clocks $port_skew_limit 0]
 puts "eco: $port_early leaf nets with port registers over $port_skew_limit ns early"
-if {$setup >= $setup_margin && $hold >= $hold_margin && [llength $slow_pins] == 0 && $port_clocks == 0 && $port_early == 0} {
+if {$setup >= $setup_margin && $hold >= $hold_margin && [llength $slow_pins] == 0 && [llength $heavy_pins] == 0 \
+    && $port_clocks == 0 && $port_early == 0} {
   puts "eco: no violation, the routed database is kept"
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco.odb
   exit
@@ -113,6 +131,20 @@ foreach pin $slow_pins {
     -location [list $x $y] -buffer_name eco_slew_$count -net_name eco_slew_net_$count
   puts "eco: eco_slew_$count ahead of [get_full_name $pin]"
   incr count
+}
+
+# Drivers over their capacitance limit
+foreach name $heavy_pins {
+  set driver [get_cells -of_objects [get_pins $name]]
+  if {[dict exists $resized [get_full_name $driver]]} { continue }
+  if {![regexp {^sg13g2_buf_([124])$} [get_property $driver ref_name] -> size]} {
+    puts "eco: [get_full_name $driver] is no buffer and keeps its load"
+    continue
+  }
+  set master sg13g2_buf_[expr {min(4 * $size, 8)}]
+  replace_cell $driver [lindex [get_lib_cells */$master] 0]
+  dict set resized [get_full_name $driver] $master
+  puts "eco: [get_full_name $driver] sized to $master"
 }
 
 # Early port registers get clock buffers ahead of them, as after the tree

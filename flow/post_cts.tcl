@@ -35,31 +35,35 @@ estimate_parasitics -placement
 # Leaf buffers of sg13g2_buf_2 and _4 left some clock pins at 204 ps at the
 # typical corner, against sign-off's 150 ps. The driver of every clock pin
 # whose edge is slower than 0.20 ns (slow corner, about 0.125 ns typical)
-# gets the next size up, twice at most.
-set rcb_next_size {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
-for {set round 1} {$round <= 2} {incr round} {
-  set drivers {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= 0.20} {
-      continue
-    }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-      set cell [get_cells -of_objects $driver]
-      if {[dict exists $rcb_next_size [get_property $cell ref_name]]} {
-        dict set drivers [get_full_name $cell] $cell
+# gets the next size up, twice at most, here and again once the early port
+# registers have their clock buffers.
+proc rcb_size_slow_clock_pins {} {
+  set next_size {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
+  for {set round 1} {$round <= 2} {incr round} {
+    set drivers {}
+    foreach pin [get_pins -hierarchical */CLK] {
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= 0.20} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        set cell [get_cells -of_objects $driver]
+        if {[dict exists $next_size [get_property $cell ref_name]]} {
+          dict set drivers [get_full_name $cell] $cell
+        }
       }
     }
+    puts "post_cts: round $round, [dict size $drivers] clock buffers sized up"
+    if {[dict size $drivers] == 0} {
+      break
+    }
+    dict for {name cell} $drivers {
+      replace_cell $cell [lindex [get_lib_cells */[dict get $next_size [get_property $cell ref_name]]] 0]
+    }
+    estimate_parasitics -placement
   }
-  puts "post_cts: round $round, [dict size $drivers] clock buffers sized up"
-  if {[dict size $drivers] == 0} {
-    break
-  }
-  dict for {name cell} $drivers {
-    replace_cell $cell [lindex [get_lib_cells */[dict get $rcb_next_size [get_property $cell ref_name]]] 0]
-  }
-  estimate_parasitics -placement
 }
+rcb_size_slow_clock_pins
 
 # The head of a scan chain deep in a lane's gated tree came 0.501 ns after
 # the mean arrival in run c7, against sign-off's 0.5 ns for port registers.
@@ -81,6 +85,8 @@ for {set round 1} {$round <= 20} {incr round} {
   }
   estimate_parasitics -placement
 }
+
+rcb_size_slow_clock_pins
 
 source $::env(RCB_FLOW)/scan_order.tcl
 estimate_parasitics -placement
