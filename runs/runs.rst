@@ -51,6 +51,9 @@ the flow's design area (cells and macros).
    3      (d) c   1,867 x 1,244        clock tree    +0.02     n/r      n/r        n/a       n/a    1,307,554    2026-12-25-power-attempts
    3      (d) abc 1,867 x 1,244        clock tree    +0.11     n/r      n/r        n/a       n/a    1,249,936    2026-12-25-power-attempts
    3      (d) abc 1,867 x 1,244        global route  +0.32     n/r      n/r        0         n/a    1,250,843    2026-12-25-power-attempts
+   3      0f07827 1,867 x 1,244        global route  +0.30     0        +0.10 (b)  0         n/a    1,254,296    2026-12-25-closing-run
+   3      0f07827 1,867 x 1,244        route         n/r       n/r      n/r        n/a       0      1,254,845    2026-12-25-closing-run
+   3      0f07827 1,867 x 1,244        sign-off      +0.78     0        +0.051     n/a       0      1,254,846    2026-12-25-closing-run
    =====  ======= ===================  ============  ========  =======  =========  ========  =====  ===========  ===========================
 
 n/a: the stage has no such figure. n/r: not read from this run's reports.
