@@ -15,18 +15,18 @@ one supply pair (``VDD``, ``VSS``), two clocks that are asynchronous to each
 other, and a functional and a scan shift mode. Signals are routed on Metal1
 to Metal5 and TopMetal1, and TopMetal2 is left to the chip.
 
-Every figure that was measured on a layout comes from run c8, a
-``make signoff`` of a clean checkout of commit 87f30da, and each table of
+Every figure that was measured on a layout comes from run c12, a
+``make signoff`` of a clean checkout of commit 1ce5abd, and each table of
 such figures names its run. The outline of that layout is given below.
 
-.. table:: Outline, run c8
+.. table:: Outline, run c12
 
    ===========  ==========================  =====
    Item         Value                       Run
    ===========  ==========================  =====
-   Die          1,887.20 x 1,263.62 um      c8
-   Core         1,867.20 x 1,243.62 um      c8
-   Margin       10 um on each side          c8
+   Die          1,887.20 x 1,263.62 um      c12
+   Core         1,867.20 x 1,243.62 um      c12
+   Margin       10 um on each side          c12
    ===========  ==========================  =====
 
 1. Delivery
@@ -150,25 +150,25 @@ The chip must allow for the points below, which the models do not carry.
 
 The ports, their directions and their functions are listed in section 1 of
 the Cullera-RCB Ports and Registers document. Each interface has its own
-edge, and the signal pins of run c8 lie on the edges as given below. The
+edge, and the signal pins of run c12 lie on the edges as given below. The
 span runs between the centres of the outermost pins of a group, along the
 edge (y on the west and east edges, x on the south edge, from the lower
 left corner of the die).
 
-.. table:: Signal pins by group, final layout of run c8
+.. table:: Signal pins by group, final layout of run c12
 
    ===================  =====  =====  ======  ===========  ====================  =====
    Group                Pins   Edge   Layer   Pin (um)     Span (um)             Run
    ===================  =====  =====  ======  ===========  ====================  =====
-   ``re_*``             20     West   Metal3  0.72 x 0.20  480.90 to 502.74      c8
-   ``cmb_*``            36     East   Metal3  0.72 x 0.20  660.66 to 690.06      c8
-   ``reg_*`` inputs     42     South  Metal2  0.20 x 0.72  947.04 to 1,003.68    c8
-   ``clk``              1      South  Metal2  0.20 x 0.72  1,004.64              c8
-   ``reg_clk``          1      South  Metal2  0.20 x 0.72  1,017.12              c8
-   ``rst_n``            1      South  Metal2  0.20 x 0.72  1,018.08              c8
-   ``reg_rst_n``        1      South  Metal2  0.20 x 0.72  1,019.04              c8
-   ``reg_*`` outputs    34     South  Metal2  0.20 x 0.72  1,020.00 to 1,076.64  c8
-   ``scan_*``           18     South  Metal2  0.20 x 0.72  20.64 to 132.00       c8
+   ``re_*``             20     West   Metal3  0.72 x 0.20  458.22 to 495.18      c12
+   ``cmb_*``            36     East   Metal3  0.72 x 0.20  603.54 to 690.06      c12
+   ``reg_*`` inputs     42     South  Metal2  0.20 x 0.72  947.04 to 1,003.68    c12
+   ``clk``              1      South  Metal2  0.20 x 0.72  1,007.52              c12
+   ``reg_clk``          1      South  Metal2  0.20 x 0.72  1,006.56              c12
+   ``rst_n``            1      South  Metal2  0.20 x 0.72  1,004.64              c12
+   ``reg_rst_n``        1      South  Metal2  0.20 x 0.72  1,005.60              c12
+   ``reg_*`` outputs    34     South  Metal2  0.20 x 0.72  1,020.00 to 1,076.64  c12
+   ``scan_*``           18     South  Metal2  0.20 x 0.72  79.20 to 132.00       c12
    ===================  =====  =====  ======  ===========  ====================  =====
 
 Each signal pin is a rectangle that touches the die edge. The register
@@ -237,24 +237,24 @@ figures below are the drop inside the block alone. The drop along the
 TopMetal1 straps between the chip's crossings, in TopVia2 and in the chip's
 own grid is not in them and must come out of the chip's share of the 3%.
 
-.. table:: Static IR drop of the block, sign-off check ir, run c8
+.. table:: Static IR drop of the block, sign-off check ir, run c12
 
    =====  ==================  ==========  ===========  ============  ======================  =====
    Rail   Worst drop (mV)     Of 1.2 V    Limit        Average (mV)  Worst place (um)        Run
    =====  ==================  ==========  ===========  ============  ======================  =====
-   VDD    0.579               0.048%      3%           0.093         619.18, 558.95          c8
-   VSS    2.392               0.199%      3%           0.098         13.16, 502.53           c8
+   VDD    0.553               0.046%      3%           0.080         768.92, 665.73          c12
+   VSS    1.683               0.140%      3%           0.084         59.72, 502.53           c12
    =====  ==================  ==========  ===========  ============  ======================  =====
 
 The power behind these figures is given below.
 
-.. table:: Power of the IR analysis, sign-off check power, run c8
+.. table:: Power of the IR analysis, sign-off check power, run c12
 
    ==================================  ==========  =====
    Figure                              Value       Run
    ==================================  ==========  =====
-   Total power, workload run, typical  28.5 mW     c8
-   Of which SRAM macros (estimate)     13.6 mW     c8
+   Total power, workload run, typical  26.4 mW     c12
+   Of which SRAM macros (estimate)     13.6 mW     c12
    ==================================  ==========  =====
 
 5. Clocks
@@ -281,17 +281,17 @@ at most 8 at every level. ``reg_clk`` drives a small tree at the south
 window. The insertion delay is the mean clock arrival at the register
 clock pins, midway between early and late, with clock gates and macros
 left out. The port budgets of section 6 count from it, and the chip
-balances its own tree against it. The figures of run c8 are given below.
+balances its own tree against it. The figures of run c12 are given below.
 
-.. table:: Clock trees in the functional mode, make clock-report, run c8
+.. table:: Clock trees in the functional mode, make clock-report, run c12
 
    ======  =========  =========  ==============  ==============  ==============  ===========  =====
    Corner  Clock      Registers  Smallest (ns)   Insertion (ns)  Largest (ns)    Spread (ns)  Run
    ======  =========  =========  ==============  ==============  ==============  ===========  =====
-   slow    clk        4,363      2.569           3.443           4.170           1.600        c8
-   slow    reg_clk    76         0.820           0.827           0.837           0.017        c8
-   fast    clk        4,363      1.021           1.357           1.622           0.600        c8
-   fast    reg_clk    76         0.340           0.343           0.347           0.007        c8
+   slow    clk        4,262      1.028           2.360           3.070           2.041        c12
+   slow    reg_clk    76         0.434           0.763           0.819           0.386        c12
+   fast    clk        4,262      0.420           0.927           1.198           0.777        c12
+   fast    reg_clk    76         0.180           0.316           0.339           0.159        c12
    ======  =========  =========  ==============  ==============  ==============  ===========  =====
 
 5.2 SRAM clocks
@@ -305,19 +305,19 @@ buffer beside its pins, fed from the trunk net whose arrival lies ahead of
 the registers' mean arrival by at least the required lead. The lead lies
 inside the block and the timing models already contain it, so the chip
 does nothing for it. The lead is the clk insertion delay less the latency
-at the macro's clock pin, and the figures of run c8 are given below.
+at the macro's clock pin, and the figures of run c12 are given below.
 
-.. table:: SRAM clock lead, make clock-report, run c8
+.. table:: SRAM clock lead, make clock-report, run c12
 
    ==========================================  ==========  =========  ==========  =========  =====
    Macro clock pin                             Slow (ns)   Slow lead  Fast (ns)   Fast lead  Run
    ==========================================  ==========  =========  ==========  =========  =====
    Required lead                                           0.80                   0.35
-   ``g_bin[0].u_bin/u_bank/u_macro/A_CLK``     2.235       1.208      0.852       0.504      c8
-   ``g_bin[1].u_bin/u_bank/u_macro/A_CLK``     2.093       1.350      0.820       0.536      c8
-   ``g_bin[2].u_bin/u_bank/u_macro/A_CLK``     1.518       1.924      0.591       0.766      c8
-   ``u_buffer/u_sram/A_CLK``                   2.282       1.161      0.900       0.457      c8
-   ``u_buffer/u_sram/B_CLK``                   2.282       1.161      0.900       0.456      c8
+   ``g_bin[0].u_bin/u_bank/u_macro/A_CLK``     1.150       1.210      0.448       0.479      c12
+   ``g_bin[1].u_bin/u_bank/u_macro/A_CLK``     1.082       1.277      0.431       0.496      c12
+   ``g_bin[2].u_bin/u_bank/u_macro/A_CLK``     1.148       1.212      0.446       0.481      c12
+   ``u_buffer/u_sram/A_CLK``                   1.150       1.209      0.449       0.478      c12
+   ``u_buffer/u_sram/B_CLK``                   1.150       1.209      0.449       0.478      c12
    ==========================================  ==========  =========  ==========  =========  =====
 
 The slow and fast columns give the latency at the macro's clock pin. The
@@ -362,25 +362,25 @@ its sign-off covered.
 
 At the chip the budgets are met against the clock edge at the block's
 clock pin, which reaches the registers one insertion delay later. For run
-c8 the functional budgets translate as given below. An input must arrive
+c12 the functional budgets translate as given below. An input must arrive
 no later than the figure given and must not change earlier than the
 insertion delay of its clock. An output is valid at the pin no later than
 the figure given, after the clock edge that launched it, and the chip must
 capture it by the next edge at the block's registers.
 
-.. table:: Functional budgets against the edge at the clock pin, run c8
+.. table:: Functional budgets against the edge at the clock pin, run c12
 
    ===========================================  ==========  ==========  =====
    Figure (ns after the edge at the clock pin)  Slow        Fast        Run
    ===========================================  ==========  ==========  =====
-   ``re_*`` inputs, latest arrival              6.943       4.857       c8
-   ``cmb_ready``, latest arrival                7.743       5.657       c8
-   ``reg_*`` inputs, latest arrival             9.827       9.343       c8
-   ``clk`` inputs, earliest change              3.443       1.357       c8
-   ``reg_clk`` inputs, earliest change          0.827       0.343       c8
-   ``re_ready``, valid by                       8.638       6.552       c8
-   ``cmb_*`` outputs, valid by                  7.838       5.752       c8
-   ``reg_*`` outputs, valid by                  11.827      11.343      c8
+   ``re_*`` inputs, latest arrival              5.860       4.427       c12
+   ``cmb_ready``, latest arrival                6.660       5.227       c12
+   ``reg_*`` inputs, latest arrival             9.763       9.316       c12
+   ``clk`` inputs, earliest change              2.360       0.927       c12
+   ``reg_clk`` inputs, earliest change          0.763       0.316       c12
+   ``re_ready``, valid by                       7.555       6.122       c12
+   ``cmb_*`` outputs, valid by                  6.755       5.322       c12
+   ``reg_*`` outputs, valid by                  11.763      11.316      c12
    ===========================================  ==========  ==========  =====
 
 An input figure is the budget plus the insertion delay of section 5.1. An
@@ -452,16 +452,16 @@ is the test enable of every clock gate and selects the scan input of every
 flop. In the shift mode both clocks must come from one tester source at one
 phase, because one chain passes from ``clk`` flops to ``reg_clk`` flops.
 Every data port then has a 10 ns budget against its clock. The chains of
-run c8 are given below.
+run c12 are given below.
 
-.. table:: Scan chains, final layout of run c8
+.. table:: Scan chains, final layout of run c12
 
    ======  =====================================================  ======  =====
    Chain   Contents, from ``scan_in`` to ``scan_out``             Flops   Run
    ======  =====================================================  ======  =====
-   0 to 5  ``clk`` flops                                          555     c8
-   6       ``clk`` flops                                          554     c8
-   7       478 ``clk`` flops, lockup latch, 76 ``reg_clk`` flops  554     c8
+   0       ``clk`` flops                                          543     c12
+   1 to 6  ``clk`` flops                                          542     c12
+   7       466 ``clk`` flops, lockup latch, 76 ``reg_clk`` flops  542     c12
    ======  =====================================================  ======  =====
 
 The lockup latch is an ``sg13g2_dllrq_1`` clocked by ``clk`` and open while
@@ -518,15 +518,15 @@ REs, and the one-start run has one start candidate open. The standard
 cells and the SRAM macros are reported apart. The SRAM figures rest on the
 typical Liberty model of the macros alone and are estimates.
 
-.. table:: Power at the typical corner, make power-final, run c8
+.. table:: Power at the typical corner, make power-final, run c12
 
    ==========  ==============  ============  ============  ========  =================  =====
    Test        Standard cells  Of workload   Limit         Clock     SRAM macros        Run
                (mW)                                        (mW)      (mW, estimate)
    ==========  ==============  ============  ============  ========  =================  =====
-   workload    14.819          100%                        4.292     13.553             c8
-   idle        2.150           14.5%         15%, met      1.569     0.098              c8
-   onestart    10.074          68.0%         65%, missed   3.348     12.002             c8
+   workload    12.676          100%                        3.201     13.553             c12
+   idle        1.563           12.3%         15%, met      0.979     0.098              c12
+   onestart    8.301           65.5%         65%, missed   2.334     12.002             c12
    ==========  ==============  ============  ============  ========  =================  =====
 
 The limits are those of the specification, on the standard-cell power
@@ -534,12 +534,12 @@ alone. The clock column is the clock network (tree cells and clock gates),
 which is part of the standard-cell power. Further figures of the same
 report are given below.
 
-.. table:: Clock gating and trunk power, make power-final, run c8
+.. table:: Clock gating and trunk power, make power-final, run c12
 
    ======================================  =======================  =====
    Figure                                  Value                    Run
    ======================================  =======================  =====
-   Flops behind clock gates                4,368 of 4,438 (98.4%)   c8
-   Clock trunk above the gates, each run   1.100 mW                 c8
-   Idle operands that toggle               none in the three runs   c8
+   Flops behind clock gates                4,266 of 4,337 (98.4%)   c12
+   Clock trunk above the gates, each run   0.676 mW                 c12
+   Idle operands that toggle               none in the three runs   c12
    ======================================  =======================  =====

@@ -196,16 +196,17 @@ Line and branch coverage are measured by ``signoff run signoff/rcb.toml
 --only coverage`` over the twelve runs of design.json, and CI runs the check
 in its sign-off group. The sign-off bar is 90% for each. The figures below
 were measured before and after the framing run gained its long search, its
-short streamed subframes and its STOPs.
+short streamed subframes and its STOPs, and on the RTL of run c12 (commit
+1ce5abd), which holds the shared bank sequencer.
 
 .. table:: Coverage of the RTL
 
-   ==========  ========================  ========================
-   Measure     Before                    After
-   ==========  ========================  ========================
-   Lines       98.7% (1,232 of 1,248)    99.4% (1,241 of 1,248)
-   Branches    98.6% (645 of 654)        99.4% (650 of 654)
-   ==========  ========================  ========================
+   ==========  ========================  ========================  ========================
+   Measure     Before                    After                     Run c12
+   ==========  ========================  ========================  ========================
+   Lines       98.7% (1,232 of 1,248)    99.4% (1,241 of 1,248)    99.4% (1,250 of 1,257)
+   Branches    98.6% (645 of 654)        99.4% (650 of 654)        99.4% (652 of 656)
+   ==========  ========================  ========================  ========================
 
 The branches that no run reaches are listed below.
 
@@ -235,16 +236,15 @@ holds bit 10 of the subframe count at 0.
 
 .. table:: Mutants caught
 
-   ==========  =====  ========  ===================
-   Draw        Bar    Run c8    Shared bank sequencer
-   ==========  =====  ========  ===================
+   ==========  =====  ========  ========
+   Draw        Bar    Run c8    Run c12
+   ==========  =====  ========  ========
    All         26     26        26
    Control     14     17        18
-   ==========  =====  ========  ===================
+   ==========  =====  ========  ========
 
-The second column is the draw on the RTL of commit ca0976c, which holds the
-shared bank sequencer. The draw is made anew from the changed RTL, so its
-mutants differ from those of c8.
+Run c12 (commit 1ce5abd) holds the shared bank sequencer. The draw is made
+anew from the changed RTL, so its mutants differ from those of c8.
 
 The gate-window checks of section 6.1 do not take part in the draw. The
 draw builds the bench on the RTL as Yosys reads it, flattened and with its

@@ -166,3 +166,28 @@ read 2.15 mW on the combined trial's estimate and 3.20 mW on c12's
 extraction. The miss
 stays in ``signoff/pending`` with this figure and cause, since the three
 attempts of the power record have been made.
+
+7. Release run
+==============
+
+``signoff run signoff/rcb.toml --release`` ran on the build of c12 while
+c12's own sign-off was still in its DRC, from a second checkout of 1ce5abd
+whose ``build/`` links to c12's. A release compares the figures with
+``runs/signoff.csv`` and cannot write it, and c12 writes its record only at
+the end of its sign-off, so that checkout held the record of run c10. The
+first attempt ran with HOME unset and Magic stopped in the LVS extraction::
+
+   error run: magic exited with -11: Switching to BOX tool.
+
+With HOME set, the release gave::
+
+   PASS  drc          3 of 3 items passed, 1286 s
+   PASS  lvs          11 of 11 items passed, 1172 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rcb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+A release of over 10,000 cells leaves the kit's extra DRC rules out (590
+rules against 862) and checks no density; c12's own sign-off runs both.
+Its figures are those of c12's layout: setup +0.742 ns, hold +0.101 ns,
+IR drop 0.140% on VSS and 0.046% on VDD, coverage 99.4% of lines and
+branches, and mutants 26 of 30 and 18 of 20.

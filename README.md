@@ -12,74 +12,85 @@ the best bin of each completed hypothesis to the demodulator. A 512x16
 two-port SRAM holds the previous subframe. The specification is
 `doc/spec.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Routed layout at BINS = 3](doc/images/rcb_routed.png)
+![Final layout of run c12, cells coloured by unit](doc/images/rcb_routed.png)
 
-The picture (`make layout-image`) shows the final layout of run c8 (commit
-87f30da, `runs/2026-12-25-clean-run.rst`): banks 0 and 1 along the north
-edge, bank 2 on the south edge, the RE buffer at the west end of the channel,
-and the standard cells and fill (green) in the channel.
+The picture shows the final layout of run c12 (commit 1ce5abd) without
+fill, drawn by `make layout-image`: banks 0 and 1 along the north edge, bank
+2 on the south edge, the RE buffer at the west end of the channel, each
+bin's lanes, phasor and bank port in one colour family, and the shared units
+in their own colours. `doc/images/rcb_clock_tree.png` shows its clock tree.
 
 ## Status
 
-**SIGNOFF PASS.** `make signoff` from a clean checkout of commit 87f30da
-with HOME unset (run c8) built the level to GDS, ran `signoff run
-signoff/rcb.toml --record` in both modes, and the verdict was SIGNOFF PASS
-with 28 checks passing, DRC and LVS among them. Lock, frozen, rebuilt,
-levels, faults and record had nothing to judge. The RTL is frozen (commit
-0269cc9, BINS = 3).
+**Release 1.0, not signed off.** One target of the specification, which
+sign-off does not judge, is missed: the one-start power ratio is **65.5%**
+of full load against 65% (`make power-final` on the final layout of run
+c12, typical corner, 8.301 of 12.676 mW). Three attempts at its causes
+(`runs/2026-12-25-power-attempts.rst`) took it from 68.0% in run c8, and the
+miss stands in `signoff/pending` with its cause. Everything else is met.
 
-One target of the specification is still missed: the one-start power ratio
-is 68.0% of full load against 65%. Sign-off's own power check does not judge
-that ratio, and the project's power script (`make power-final`) fails on it.
-The block is one flat level, so the timing that sign-off reports is flat
-timing of the whole block. The table gives the targets of the specification
-against the measured figures and the run that gave each.
+Run c12 is `make signoff` from a clean clone of commit 1ce5abd, with HOME
+unset and the clone beside the locked limits. Its own sign-off step,
+which also runs the kit's extra DRC rules, had not ended when this README
+was written (`runs/2026-12-25-closing-run.rst`). `signoff run signoff/rcb.toml
+--release` on the build of c12 gave **SIGNOFF PASS**, with 30 checks
+passing and frozen, rebuilt, levels and faults not applicable. It ran from
+a checkout of 1ce5abd whose `runs/signoff.csv` held the record of run c10,
+since c12 writes its own record only at the end of its sign-off, and its
+record check found c12's figures within 2% of c10's. Release 1.0
+is this README's commit, and its figures come from run c12 at commit
+1ce5abd; the commits after 1ce5abd change documents only.
+
+The table gives the targets of the specification against the measured
+figures. All come from run c12 at commit 1ce5abd unless a row says
+otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput, 432-RE subframes | at most 1,400 cycles | 1,313 cycles | bench run `workload`, sign-off `bench`, run c8 |
+| Throughput, 432-RE subframes | at most 1,400 cycles | 1,313 cycles | bench run `workload`, sign-off `bench` |
 | Update, last RE to first rotated RE | at most 28 cycles | 24 cycles | sequencer schedule in simulation, commit 34cabad |
-| Size | about 31,000 cells | 44,338 synthesized cells | sign-off figure `synth_cells`, run c8 |
-| Outline | 56% at about 1.5:1 | core 1,867.20 x 1,243.62 um, die 1,887.20 x 1,263.62 um; 57.2% of the core | specification section 8; `make clock-report`, run c8 |
-| Setup, clk, slow corner, func | met | +0.580 ns | sign-off `slack`, run c8 |
-| Hold, every corner and mode | met | +0.080 ns (fast corner) | sign-off `slack`, run c8 |
-| Slew, capacitance, fanout, port buffers | within limits | pass | sign-off `electrical`, run c8 |
-| Port registers' clock arrival | within 0.5 ns of the mean | pass | sign-off `clocks`, run c8 |
-| Clock-pin slew, typical corner | at most 150 ps (sign-off) | pass | sign-off `clocks`, run c8 |
-| SRAMs clocked early | at least 0.80 ns slow, 0.35 ns fast | 1.161 ns slow, 0.456 ns fast (smallest) | `make clock-report`, run c8 |
-| clk insertion delay and spread | recorded | 3.443 ns, 1.600 ns (slow); 1.357 ns, 0.600 ns (fast) | `make clock-report`, run c8 |
-| Idle power | at most 15% of full load | 14.5% (2.150 of 14.819 mW) | `make power-final`, typical, run c8 |
-| One-start power | at most 65% of full load | 68.0% (10.074 mW), **missed** | `make power-final`, run c8 |
-| Flops behind clock gates | at least 90% | 98.4% (4,368 of 4,438) | `make power-final`, run c8 |
-| Idle operands | none toggling | none in the three runs | `make power-final`, run c8 |
-| IR drop | at most 3% | passes | sign-off `ir`, run c8 |
-| Coverage | 90% of lines and branches | passes | sign-off `coverage`, run c8 |
-| Mutants | 26 of 30 and 14 of 20 | passes | sign-off `mutants`, run c8 |
-| Scan | 8 chains within one flop | 555 x 6, 554 x 2, one lockup latch, shift simulation passes | `make scan-sim`, run c8 |
-| Routing, antennas, LVS | clean | pass | sign-off, run c8 |
-| DRC | clean | pass (3 of 3 items, 7,244 s) | sign-off `drc`, run c8 |
-| No TopMetal2 shape | none | none | `make gds-layers`, run c8 |
+| Size | 42,379 planned cells at BINS = 3 | 44,126 synthesized, 42,156 without buffers and ties | sign-off `size` |
+| Macros | four: three banks and the RE buffer | four | sign-off `macros` |
+| Outline | die 1,887.20 x 1,263.62 um (goal 2,384,704 um2) | die 1,887.20 x 1,263.62 um (2,384,704 um2); 54.2% of the core | sign-off `goals`, `make clock-report` |
+| Setup, clk, slow corner, func | met | +0.742 ns | sign-off `slack` |
+| Hold, every corner and mode | met | +0.101 ns (fast corner) | sign-off `slack` |
+| Slew, capacitance, fanout, port buffers | within limits | 0 pins over; worst SRAM input 0.476 ns against 0.5952 ns | sign-off `electrical` |
+| Port registers' clock arrival | within 0.5 ns of the mean | 0.393 ns after the mean at most (slow) | sign-off `clocks` |
+| Clock-pin slew, typical corner | at most 150 ps | 116.3 ps at most | sign-off `clocks` |
+| SRAMs clocked early | at least 0.80 ns slow, 0.35 ns fast | 1.209 ns slow, 0.478 ns fast (smallest) | `make clock-report` |
+| clk insertion delay and spread | recorded | 2.360 ns, spread 2.041 ns (slow); 0.927 ns, 0.777 ns (fast) | `make clock-report` |
+| Idle power | at most 15% of full load | 12.3% (1.563 of 12.676 mW) | `make power-final`, typical |
+| One-start power | at most 65% of full load | 65.5% (8.301 mW), **missed** | `make power-final`, typical |
+| Flops behind clock gates | at least 90% | 98.4% (4,266 of 4,337) | `make power-final` |
+| Idle operands | none toggling | none in the three runs | `make power-final` |
+| IR drop | at most 3% | VSS 0.140% (1.68 mV), VDD 0.046% (0.55 mV) | sign-off `ir` |
+| Coverage | 90% of lines and branches | lines 99.4% (1,250 of 1,257), branches 99.4% (652 of 656) | sign-off `coverage` |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30, 18 of 20 | sign-off `mutants` |
+| Scan | 8 chains within one flop | 543 x 1, 542 x 7, one lockup latch; shift simulation passes | `make scan-sim` |
+| Routing | no overflow, no violation | 0 overflow at global route, 0 router violations | flow logs, sign-off `routing` |
+| Antennas | none | 0 nets over the rule | sign-off `antenna` |
+| DRC and LVS | clean | DRC 0 markers (590 rules), LVS 0 opens and 0 shorts | sign-off `drc`, `lvs` of the release run |
+| No TopMetal2 shape | none | none | `make gds-layers`, sign-off `routing` |
+| Delivery | builds and passes its checks | 25 of 25 delivery checks pass | `make handoff` |
 
-The project's own steps of c8 (scan-sim, xcheck, xcheck-rtl,
-floorplan-scan, gds-layers, clock-report, layout-image and handoff) passed,
-and power-final failed on the one-start ratio alone. The gate-level results
-and the hand-off views in `doc/` come from c8. The run before it, c7 (commit
-f5d3786), failed two sign-off checks by small amounts that c8 fixes: two
-inputs of the 2P SRAM at 0.648 ns against 0.5952 ns, and one port register
-0.501 ns after the mean clock arrival against 0.5 ns.
+The project's own steps of c12 (scan-sim, xcheck, floorplan-scan,
+gds-layers, clock-report, power-final, layout-image and handoff) run after
+its sign-off step. The clock and power figures above were measured on c12's
+final layout by the same make targets outside the run.
 
-Closed: the RTL freeze and the outline, sign-off in both modes at every
-corner (setup, hold, slew, capacitance, port buffers, clock trees, port
-register arrival, clock-pin slew), the SRAMs clocked early, routing without
-overflow or router violation, antennas, DRC, LVS, GDS, the idle power
-ratio, the scan chains and their shift simulation, the four-state reset
-check, coverage in CI, the ECO stage on a routed database, and the hand-off
-views.
+Closed: the RTL freeze and the outline goal, sign-off in both modes at every
+corner, the SRAMs clocked early, routing, antennas, DRC, LVS, GDS without
+TopMetal2, the idle power ratio, the gated-flop share, the scan chains and
+their shift simulation, the four-state reset checks, coverage and mutants in
+CI, the ECO stage on a routed database, and the delivery with its checks.
 
-Open, each in `signoff/pending` with its figure and cause: the one-start
-power ratio (68.0% against 65%), for which about 1.25 mW of the power that
-runs with either slot must go (`runs/2026-12-25-clean-run.rst`, section 4),
-and the locked cell count, which is twice the specification's estimate.
+Open: the one-start power ratio, 65.5% against 65% (8.301 of 12.676 mW).
+The final layout reads 1.4 points above the estimate at the clock tree,
+most of it clock wire. The power that runs with either slot is now the
+differential unit (0.90 mW), the banks with their shared sequencer (0.87
+mW), the clock trunk (0.68 mW, the distribution to 140 clock gates and the
+SRAM branch), and the sequencer, intake and register file (0.65 mW). About
+0.18 mW more of it must go.
 
 ## Using the repository
 
