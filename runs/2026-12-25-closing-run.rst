@@ -187,7 +187,46 @@ With HOME set, the release gave::
    SIGNOFF PASS rcb: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 A release of over 10,000 cells leaves the kit's extra DRC rules out (590
-rules against 862) and checks no density; c12's own sign-off runs both.
+rules, against the 862 of c12's own sign-off) and checks no density.
 Its figures are those of c12's layout: setup +0.742 ns, hold +0.101 ns,
 IR drop 0.140% on VSS and 0.046% on VDD, coverage 99.4% of lines and
 branches, and mutants 26 of 30 and 18 of 20.
+
+8. Sign-off of c12
+==================
+
+The sign-off step of c12 ended after the release run::
+
+   PASS  electrical   19 of 19 items passed, 167 s
+   PASS  clocks       16 of 16 items passed, 260 s
+   PASS  lvs          11 of 11 items passed, 1190 s
+   PASS  drc          3 of 3 items passed, 8797 s
+   SIGNOFF PASS rcb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Lock and goals were judged, with the die at 2,384,704 um2 against its goal
+of 2,384,704 um2. The figures equal those of the release run, and the run
+wrote them to ``runs/signoff.csv``.
+
+.. table:: Sign-off of c8 and c12
+
+   =====================================  ============  ============
+   Figure                                 c8            c12
+   =====================================  ============  ============
+   Checks passing                         28            29
+   Setup, slow, func (ns)                 +0.580        +0.742
+   Hold, fast (ns)                        +0.080        +0.101
+   Worst SRAM input slew, slow (ns)       n/r           0.476
+   Port register after the mean (ns)      0.408         0.393
+   Clock-pin slew, typical (ps)           129.2         116.3
+   IR drop, VSS and VDD                   0.199%,       0.140%,
+                                          0.048%        0.046%
+   Cell area (um2)                        786,069       716,390
+   Utilization of the core                57.2%         54.2%
+   clk insertion delay, slow (ns)         3.443         2.360
+   clk arrival spread, slow (ns)          1.600         2.041
+   clk tree buffers                       1,682         1,437
+   Smallest SRAM clock lead, slow (ns)    1.161         1.209
+   Full-load power, typical (mW)          14.819        12.676
+   Idle ratio                             14.5%         12.3%
+   One-start ratio                        68.0%         65.5%
+   =====================================  ============  ============

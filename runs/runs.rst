@@ -54,6 +54,10 @@ the flow's design area (cells and macros).
    3      0f07827 1,867 x 1,244        global route  +0.30     0        +0.10 (b)  0         n/a    1,254,296    2026-12-25-closing-run
    3      0f07827 1,867 x 1,244        route         n/r       n/r      n/r        n/a       0      1,254,845    2026-12-25-closing-run
    3      0f07827 1,867 x 1,244        sign-off      +0.78     0        +0.051     n/a       0      1,254,846    2026-12-25-closing-run
+   3      1ce5abd 1,867 x 1,244        global route  +0.30     0        +0.10 (b)  0         n/a    n/r          2026-12-25-closing-run
+   3      1ce5abd 1,867 x 1,244        route         n/r       n/r      n/r        n/a       0      1,255,179    2026-12-25-closing-run
+   3      1ce5abd 1,867 x 1,244        sign-off      +0.74     0        +0.101     n/a       0      1,255,179    2026-12-25-closing-run
+   3      1ce5abd 1,867 x 1,244        release       +0.74     0        +0.101     n/a       0      1,255,179    2026-12-25-closing-run
    =====  ======= ===================  ============  ========  =======  =========  ========  =====  ===========  ===========================
 
 n/a: the stage has no such figure. n/r: not read from this run's reports.

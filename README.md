@@ -30,9 +30,11 @@ c12, typical corner, 8.301 of 12.676 mW). Three attempts at its causes
 miss stands in `signoff/pending` with its cause. Everything else is met.
 
 Run c12 is `make signoff` from a clean clone of commit 1ce5abd, with HOME
-unset and the clone beside the locked limits. Its own sign-off step,
-which also runs the kit's extra DRC rules, had not ended when this README
-was written (`runs/2026-12-25-closing-run.rst`). `signoff run signoff/rcb.toml
+unset and the clone beside the locked limits. Its sign-off step gave
+**SIGNOFF PASS** in both modes, with 29 checks passing (lock and goals among
+them, DRC with the kit's 862 rules) and frozen, rebuilt, levels, faults and
+record not applicable, since the run wrote its figures to
+`runs/signoff.csv` (`runs/2026-12-25-closing-run.rst`). `signoff run signoff/rcb.toml
 --release` on the build of c12 gave **SIGNOFF PASS**, with 30 checks
 passing and frozen, rebuilt, levels and faults not applicable. It ran from
 a checkout of 1ce5abd whose `runs/signoff.csv` held the record of run c10,
@@ -69,7 +71,7 @@ otherwise.
 | Scan | 8 chains within one flop | 543 x 1, 542 x 7, one lockup latch; shift simulation passes | `make scan-sim` |
 | Routing | no overflow, no violation | 0 overflow at global route, 0 router violations | flow logs, sign-off `routing` |
 | Antennas | none | 0 nets over the rule | sign-off `antenna` |
-| DRC and LVS | clean | DRC 0 markers (590 rules), LVS 0 opens and 0 shorts | sign-off `drc`, `lvs` of the release run |
+| DRC and LVS | clean | DRC 0 markers (862 rules), LVS 0 opens and 0 shorts | sign-off `drc`, `lvs` |
 | No TopMetal2 shape | none | none | `make gds-layers`, sign-off `routing` |
 | Delivery | builds and passes its checks | 25 of 25 delivery checks pass | `make handoff` |
 
