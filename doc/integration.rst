@@ -470,14 +470,14 @@ the last ``clk`` flop launched half a shift period earlier. ``scan_out[7]``
 changes on ``reg_clk`` and the other scan outputs on ``clk``. The shift
 simulation of every chain through the final netlist is given below.
 
-.. table:: Shift simulation, make scan-sim, run c8
+.. table:: Shift simulation, make scan-sim, run c12
 
    ==============================  ===================  =====
    Figure                          Value                Run
    ==============================  ===================  =====
-   Chains found and in order       8 of 8               c8
-   Shift cycles                    1,206                c8
-   Verdict                         SCAN SIM PASS        c8
+   Chains found and in order       8 of 8               c12
+   Shift cycles                    1,182                c12
+   Verdict                         SCAN SIM PASS        c12
    ==============================  ===================  =====
 
 9. Keep-outs and power

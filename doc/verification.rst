@@ -164,21 +164,21 @@ The outputs are checked as listed below.
 4.3 Results
 -----------
 
-The results below are those of the final netlist of run c8 (commit 87f30da),
+The results below are those of the final netlist of run c12 (commit 1ce5abd),
 with the clock tree, hold buffers, antenna diodes and the scan_out port
 buffers. The placed netlist of
 an earlier commit failed the reset check because every chain ended on a
 flop without a reset and drove scan_out straight. The stitching now gates
 each scan_out with ``scan_mode``, as the RTL's tie does.
 
-.. table:: Gate-level results, final netlist of run c8
+.. table:: Gate-level results, final netlist of run c12
 
    ==============  ======  ==================================================================
    Target          Result  Finding
    ==============  ======  ==================================================================
-   scan-sim        PASS    Chains 0 to 5 of 555 flops and chains 6 and 7 of 554, all in
-                           order, 1,206 shift cycles in 73 s
-   xcheck          PASS    169 checks of 14 control outputs known after reset, in 19 s
+   scan-sim        PASS    Chain 0 of 543 flops and chains 1 to 7 of 542, all in order,
+                           1,182 shift cycles in 72 s
+   xcheck          PASS    169 checks of 14 control outputs known after reset, in 12 s
    xcheck-rtl      PASS    The RTL ties scan_out low
    ==============  ======  ==================================================================
 
@@ -188,6 +188,10 @@ delay for chain 5 with an inverter in its path or for chain 1 with a scan
 input tied low, and found chain 2 out of order from position 10 in a chain
 file with two neighbours swapped. The reset check on a copy of the RTL in
 which ``re_ready`` resets to X reported ``re_ready`` unknown in every check.
+
+Sign-off's own gate-level runs (check ``gatesim``) passed all twelve bench
+runs on the synthesized and the final netlist of run c12, each from four
+initial states.
 
 5. Coverage
 ===========
