@@ -206,16 +206,16 @@ given in the table.
    ==========  ==========  ==========  ============  ==========================================
 
 The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are both tied to ``VDD`` inside
-the block, and ``VSS!`` to ``VSS``. The supply pins of run c8 are placed as
+the block, and ``VSS!`` to ``VSS``. The supply pins of run c12 are placed as
 given below. Each x is the left edge of a strap.
 
-.. table:: TopMetal1 supply pins, final layout of run c8
+.. table:: TopMetal1 supply pins, final layout of run c12
 
    =====  =======  ===========  ==========  ===========  ===================  =====
    Net    Straps   First x      Last x      Pitch (um)   Common y extent      Run
    =====  =======  ===========  ==========  ===========  ===================  =====
-   VDD    25       60.38        1,874.78    75.6         11.12 to 1,251.40    c8
-   VSS    25       22.58        1,836.98    75.6         11.12 to 1,251.40    c8
+   VDD    25       60.38        1,874.78    75.6         11.12 to 1,251.40    c12
+   VSS    25       22.58        1,836.98    75.6         10.71 to 1,251.40    c12
    =====  =======  ===========  ==========  ===========  ===================  =====
 
 The chip feeds the block from horizontal TopMetal2 straps, through TopVia2
@@ -489,17 +489,17 @@ simulation of every chain through the final netlist is given below.
 The keep-outs and rules that the chip must observe over the block are
 given below.
 
-.. table:: Keep-outs and rules over the block, run c8
+.. table:: Keep-outs and rules over the block, run c12
 
    ======================  ===========================================================  =====
    Layer                   Rule                                                         Run
    ======================  ===========================================================  =====
-   Metal1 to TopMetal1     Obstructed in the abstract over the full width from          c8
+   Metal1 to TopMetal1     Obstructed in the abstract over the full width from          c12
                            y = 0 to 1,251.81 um. The chip routes none of these
                            layers there
-   Metal1 to TopMetal1     The strip from y = 1,251.81 um to the north edge at          c8
+   Metal1 to TopMetal1     The strip from y = 1,251.81 um to the north edge at          c12
                            1,263.62 um holds no shape of the block
-   TopMetal2               Free to the chip over the whole outline, since the block     c8
+   TopMetal2               Free to the chip over the whole outline, since the block     c12
                            holds no TopMetal2 or TopVia2 shape (``make gds-layers``)
    TopMetal2               5 um between lines wider than 5 um that run side by side
                            for more than 50 um (TM2.bR)

@@ -75,10 +75,10 @@ otherwise.
 | No TopMetal2 shape | none | none | `make gds-layers`, sign-off `routing` |
 | Delivery | builds and passes its checks | 25 of 25 delivery checks pass | `make handoff` |
 
-The project's own steps of c12 (scan-sim, xcheck, floorplan-scan,
-gds-layers, clock-report, power-final, layout-image and handoff) run after
-its sign-off step. The clock and power figures above were measured on c12's
-final layout by the same make targets outside the run.
+The project's own steps of c12 then passed (scan-sim, xcheck, xcheck-rtl,
+floorplan-scan, gds-layers, clock-report, layout-image, and handoff with 25
+of 25 delivery checks), and power-final failed on the one-start ratio
+alone. The clock and power figures above are theirs.
 
 Closed: the RTL freeze and the outline goal, sign-off in both modes at every
 corner, the SRAMs clocked early, routing, antennas, DRC, LVS, GDS without
