@@ -41,7 +41,7 @@ a checkout of 1ce5abd whose `runs/signoff.csv` held the record of run c10,
 since c12 writes its own record only at the end of its sign-off, and its
 record check found c12's figures within 2% of c10's. Release 1.0
 is this README's commit, and its figures come from run c12 at commit
-1ce5abd; the commits after 1ce5abd change documents only.
+1ce5abd; the commits after 1ce5abd change documents, pictures and records only.
 
 The table gives the targets of the specification against the measured
 figures. All come from run c12 at commit 1ce5abd unless a row says
