@@ -17,7 +17,9 @@ hazards. A second reading of the plan against the requirements added R10 to
 R13. Each finding below failed as first planned, and the specification was
 changed before the RTL was written. R14 to R18 come from the review of the
 shared bank sequencer, a later change for the one-start power target, and
-the specification was changed with them. Severity is high where a
+the specification was changed with them. R19 to R23 come from the review of
+the flag groups and the intake's RE value gate, the second change for the
+one-start target. Severity is high where a
 requirement or a sign-off check fails as planned.
 
 .. table:: Review findings
@@ -74,6 +76,24 @@ requirement or a sign-off check fails as planned.
          and strobes reach three banks whose control pins lie 1,646 um             control pins (about 1 ns at slow against 8.43 ns). Its outputs   in func
          apart (banks 1 and 2), about 1,400 um from the west end of the            leave flops and end at pin registers or lane gate enables, so
          channel                                                                   the 0.8 ns macro clock advance stays on the local hop
+   R19   One start stands at 65.5% of full load. 73 flops clocked in     high      Flag groups of section 7: one gate for the register file's       Power script on the three runs; locked
+         every cycle (the register file's and the sequencer's flags)               flags, two for the sequencer's (schedule, broadcast pipeline),   bench, all runs with the gate-window
+         draw 0.34 mW in every run, and the branch of the trunk that               enabled by the XOR of each flag's next and present value or      checks
+         feeds them most of the rest of its 0.68 mW                                rst_n low, so each flag takes its free-clock value
+   R20   One change group for all of the sequencer's flags opens in      medium    The fetch, load, broadcast and differential RE flags form their  Power script on the one-start run
+         every cycle of a pass, since the broadcast flags move with                own pipeline group; the schedule group moves only at phase
+         each RE, and the schedule flags are clocked with them                     changes
+   R21   A change enable through the sequencer's next state, an XOR and  medium    Groups of at most 23 flags; the enables are left to the flow's   Sign-off setup at slow in func and shift
+         an OR of 21 terms is the deepest gate enable of the design,               timing repair and judged at sign-off
+         and the gate sits above the leaf buffers, so it has less of
+         the period than the flags' own inputs
+   R22   A synchroniser in a change group would gate its own sampling    high      Synchronisers, reset synchronisers and the reg_clk side stay on  Sign-off crossings; bench runs regport,
+         clock on its asynchronous input, and a port register's clock              the free clock, and so do re_ready and the discard flag, whose   reset_core, reset_reg, reset_both
+         moved behind a gate would shift the port's timing                         clock is padded for the port
+   R23   The intake takes re_i and re_q in every cycle that re_ready is  low       RE value register gated by re_ready and re_valid; start and end  Bench runs framing and backpressure;
+         high, valid or not, so while a pass waits for REs the idle                flags stay on the skid gate, and the value is read only while    power script on the idle run
+         port's value lines move the intake (0.42 mW in c12's idle run,            skid_valid is high
+         0.19 mW at full load)
    ====  ==============================================================  ========  ===============================================================  =========================================
 
 2. Checked and found sound

@@ -487,7 +487,8 @@ into a result before the search has written it.
 Every multiplier and adder takes its operands from clock-gated registers that
 hold their value while the unit is idle. Gates are ``sg13g2_slgcp_1`` behind
 ``rcb_clock_gate``, with ``scan_en`` on the test enable. Each gate enable
-comes from a flop or one gate level after it.
+comes from a flop or one gate level after it, except the enables of the flag
+groups and of the intake's RE value register below.
 
 .. table:: Gated units
 
@@ -504,7 +505,28 @@ comes from a flop or one gate level after it.
    Energy metric of slot j                 Coherent pass of a streaming subframe
    Stream capture of bin b                 Stream reads of bin b
    Output unit                             While a stream is due
+   Register file flags                     A cycle in which one of them changes
+   Sequencer schedule flags                A cycle in which one of them changes
+   Broadcast pipeline flags                A cycle in which one of them changes
+   Intake RE value register                A valid RE while the intake is ready
    ======================================  ========================================
+
+The flag groups hold the single-bit state that the register file and the
+sequencer update in most cycles with their present value: the access,
+acknowledge, command, load, event and interrupt flags of the register file;
+the schedule state, the window, subframe, differential, update, coherent
+pass and stream flags of the sequencer; and the fetch, load and broadcast
+valid and last flags of the broadcast pipeline with the differential unit's
+RE valid and last. Each group's gate enable is the OR of the XOR of each
+flag's next and present value, and rst_n low, so every flag takes the value
+that a free-running clock would give it. The pipeline group moves with the
+REs of a coherent or input pass and is kept apart from the schedule group.
+The synchronisers, the intake's ready and discard flags (a port register and
+its state) and the RE buffer's enables stay on the free clock. The intake's
+RE value register takes re_i and re_q only with re_valid high, so the value
+lines of an idle port stop at its inputs; its start and end flags stay on
+the skid gate, and the value is read only while the skid register holds a
+valid RE.
 
 In this table a coherent pass runs on through the drain of section 4.3 to
 the cycle after the last bank access. The gate of a bin's pin registers
@@ -589,3 +611,11 @@ The RTL has changed once since the freeze, for the one-start power ratio of
 sequencer of section 2 replaced three copies of the coherent-pass timing,
 and a STOP in the coherent pass now ends the sequencer's pass. The cell and
 macro area at the clock tree fell by 1.2% with it.
+
+It has changed a second time for the one-start ratio of 65.5% in run c12
+(the run record of the fourth power attempt). The per-instance power report
+of c12 gave 0.34 mW to 73 flops clocked in every cycle and most of the
+clock trunk's register branch to their clock, in all three runs. The flag
+groups of section 7 gate 53 of them by change, and the intake's RE value
+register takes only valid REs. The function, the ports and the model are
+unchanged.

@@ -68,6 +68,10 @@ module rcb_ctrl (
     reg [2:0] state;
     reg [2:0] state_next;
 
+    // clocks of the flag groups, gated at the end of this module
+    wire schedule_clk;
+    wire pipeline_clk;
+
     reg       diff_wait;
     reg       update_wait;
     reg       stream_pending;
@@ -145,15 +149,18 @@ module rcb_ctrl (
     wire pass_end     = (state == STATE_COHERENT) & (state_next == STATE_PREPARE);
     wire abandon      = (state == STATE_COHERENT) & search_stop;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire read_window_next = (state_next == STATE_PREPARE) | (state_next == STATE_INPUT) | (state_next == STATE_COHERENT);
+    wire search_end_next  = (state == STATE_ENDING) & (state_next == STATE_IDLE);
+
+    always @(posedge schedule_clk or negedge rst_n) begin
         if (!rst_n) begin
             state       <= STATE_IDLE;
             read_window <= 1'b0;
             search_end  <= 1'b0;
         end else begin
             state       <= state_next;
-            read_window <= (state_next == STATE_PREPARE) | (state_next == STATE_INPUT) | (state_next == STATE_COHERENT);
-            search_end  <= (state == STATE_ENDING) & (state_next == STATE_IDLE);
+            read_window <= read_window_next;
+            search_end  <= search_end_next;
         end
     end
 
@@ -181,15 +188,19 @@ module rcb_ctrl (
     reg first_update;
 
     // a flag rather than a zero count, which recurs when SUBFRAME wraps
-    always @(posedge clk or negedge rst_n) begin
+    wire count_step_next     = pass_done;
+    wire first_update_next   = count_step & first_subframe;
+    wire first_subframe_next = search_start | (first_subframe & !count_step);
+
+    always @(posedge schedule_clk or negedge rst_n) begin
         if (!rst_n) begin
             count_step     <= 1'b0;
             first_update   <= 1'b0;
             first_subframe <= 1'b1;
         end else begin
-            count_step     <= pass_done;
-            first_update   <= count_step & first_subframe;
-            first_subframe <= search_start | (first_subframe & !count_step);
+            count_step     <= count_step_next;
+            first_update   <= first_update_next;
+            first_subframe <= first_subframe_next;
         end
     end
 
@@ -220,19 +231,31 @@ module rcb_ctrl (
 
     // The unit clock runs from the cycle before the first RE of a subframe
     // n >= 1 until its sum is complete, so the pipeline drains after the pass.
-    always @(posedge clk or negedge rst_n) begin
+    wire diff_enable_next = prepare_next | (diff_enable & !diff_done & ((state != STATE_ENDING) | diff_wait));
+    wire diff_clear_next  = prepare_next;
+    wire diff_valid_next  = re_good & diff_on;
+    wire diff_last_next   = re_good & diff_on & re_last;
+    wire diff_wait_next   = (pass_done & diff_on) | (diff_wait & !diff_done);
+
+    always @(posedge schedule_clk or negedge rst_n) begin
         if (!rst_n) begin
             diff_enable <= 1'b0;
             diff_clear  <= 1'b0;
-            diff_valid  <= 1'b0;
-            diff_last   <= 1'b0;
             diff_wait   <= 1'b0;
         end else begin
-            diff_enable <= prepare_next | (diff_enable & !diff_done & ((state != STATE_ENDING) | diff_wait));
-            diff_clear  <= prepare_next;
-            diff_valid  <= re_good & diff_on;
-            diff_last   <= re_good & diff_on & re_last;
-            diff_wait   <= (pass_done & diff_on) | (diff_wait & !diff_done);
+            diff_enable <= diff_enable_next;
+            diff_clear  <= diff_clear_next;
+            diff_wait   <= diff_wait_next;
+        end
+    end
+
+    always @(posedge pipeline_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            diff_valid  <= 1'b0;
+            diff_last   <= 1'b0;
+        end else begin
+            diff_valid  <= diff_valid_next;
+            diff_last   <= diff_last_next;
         end
     end
 
@@ -243,13 +266,16 @@ module rcb_ctrl (
     assign update_start = (diff_done & diff_wait) | first_update;
     assign sum_valid    = diff_wait;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire update_wait_next = update_start | (update_wait & !update_done);
+    wire phase_start_next = (state == STATE_UPDATE) & (state_next == STATE_WAIT);
+
+    always @(posedge schedule_clk or negedge rst_n) begin
         if (!rst_n) begin
             update_wait <= 1'b0;
             phase_start <= 1'b0;
         end else begin
-            update_wait <= update_start | (update_wait & !update_done);
-            phase_start <= (state == STATE_UPDATE) & (state_next == STATE_WAIT);
+            update_wait <= update_wait_next;
+            phase_start <= phase_start_next;
         end
     end
 
@@ -270,15 +296,25 @@ module rcb_ctrl (
     // Coherent pass
     // ------------------------------------------------------------------------
 
-    always @(posedge clk or negedge rst_n) begin
+    wire coh_read_next    = (state_next == STATE_COHERENT) & !coh_read;
+    wire coh_start_next   = (state == STATE_WAIT) & (state_next == STATE_COHERENT);
+    wire coh_abandon_next = abandon;
+
+    always @(posedge schedule_clk or negedge rst_n) begin
         if (!rst_n) begin
-            coh_read    <= 1'b0;
             coh_start   <= 1'b0;
             coh_abandon <= 1'b0;
         end else begin
-            coh_read    <= (state_next == STATE_COHERENT) & !coh_read;
-            coh_start   <= (state == STATE_WAIT) & (state_next == STATE_COHERENT);
-            coh_abandon <= abandon;
+            coh_start   <= coh_start_next;
+            coh_abandon <= coh_abandon_next;
+        end
+    end
+
+    always @(posedge pipeline_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            coh_read    <= 1'b0;
+        end else begin
+            coh_read    <= coh_read_next;
         end
     end
 
@@ -307,7 +343,16 @@ module rcb_ctrl (
     reg load;
     reg load_last;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire [5:0] broadcast_next = {
+        coh_read & !abandon,
+        read_last & !abandon,
+        fetch & !abandon,
+        fetch_last & !abandon,
+        load & !abandon,
+        load_last & !abandon
+    };
+
+    always @(posedge pipeline_clk or negedge rst_n) begin
         if (!rst_n) begin
             fetch       <= 1'b0;
             fetch_last  <= 1'b0;
@@ -316,12 +361,7 @@ module rcb_ctrl (
             bcast_valid <= 1'b0;
             bcast_last  <= 1'b0;
         end else begin
-            fetch       <= coh_read & !abandon;
-            fetch_last  <= read_last & !abandon;
-            load        <= fetch & !abandon;
-            load_last   <= fetch_last & !abandon;
-            bcast_valid <= load & !abandon;
-            bcast_last  <= load_last & !abandon;
+            {fetch, fetch_last, load, load_last, bcast_valid, bcast_last} <= broadcast_next;
         end
     end
 
@@ -383,7 +423,16 @@ module rcb_ctrl (
     // thus delays the pass only until its reads are done.
     wire stream_read_last = stream_active & stream_read & ({1'b0, stream_addr} + 10'd1 == {1'b0, frame_length});
 
-    always @(posedge clk or negedge rst_n) begin
+    wire [5:0] stream_next = {
+        (pass_end & stream_req) | (stream_pending & !stream_start),
+        (stream_pending & coh_done) | (stream_drained & !stream_start),
+        stream_start | (stream_active & !stream_done),
+        stream_read_last | (stream_fetched & !stream_start),
+        stream_pending & (stream_drained | coh_done) & !stream_active & !stream_start,
+        pass_end ? chosen_slot : stream_slot
+    };
+
+    always @(posedge schedule_clk or negedge rst_n) begin
         if (!rst_n) begin
             stream_pending <= 1'b0;
             stream_drained <= 1'b0;
@@ -392,17 +441,52 @@ module rcb_ctrl (
             stream_start   <= 1'b0;
             stream_slot    <= 1'b0;
         end else begin
-            stream_pending <= (pass_end & stream_req) | (stream_pending & !stream_start);
-            stream_drained <= (stream_pending & coh_done) | (stream_drained & !stream_start);
-            stream_active  <= stream_start | (stream_active & !stream_done);
-            stream_fetched <= stream_read_last | (stream_fetched & !stream_start);
-            stream_start   <= stream_pending & (stream_drained | coh_done) & !stream_active & !stream_start;
-            if (pass_end) begin
-                stream_slot <= chosen_slot;
-            end
+            {stream_pending, stream_drained, stream_active, stream_fetched,
+             stream_start, stream_slot} <= stream_next;
         end
     end
 
     assign stream_len = frame_length;
+
+    // ------------------------------------------------------------------------
+    // Flag clocks
+    // ------------------------------------------------------------------------
+
+    // The schedule flags and the broadcast pipeline flags hold their value in
+    // most cycles. Each group's clock runs only in a cycle in which one of its
+    // flags takes a new value, or while rst_n is low, so each flag takes
+    // exactly the value that a free-running clock would give it. The
+    // pipeline group toggles with the REs of a pass and is kept apart, so
+    // that the schedule group stays still while REs stream.
+    wire schedule_change = |({state_next, read_window_next, search_end_next,
+                              count_step_next, first_update_next, first_subframe_next,
+                              diff_enable_next, diff_clear_next, diff_wait_next,
+                              update_wait_next, phase_start_next,
+                              coh_start_next, coh_abandon_next, stream_next} ^
+                             {state, read_window, search_end,
+                              count_step, first_update, first_subframe,
+                              diff_enable, diff_clear, diff_wait,
+                              update_wait, phase_start,
+                              coh_start, coh_abandon,
+                              stream_pending, stream_drained, stream_active, stream_fetched,
+                              stream_start, stream_slot});
+
+    wire pipeline_change = |({diff_valid_next, diff_last_next, coh_read_next, broadcast_next} ^
+                             {diff_valid, diff_last, coh_read,
+                              fetch, fetch_last, load, load_last, bcast_valid, bcast_last});
+
+    rcb_clock_gate u_schedule_gate (
+        .clk         (clk),
+        .enable      (schedule_change | !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (schedule_clk)
+    );
+
+    rcb_clock_gate u_pipeline_gate (
+        .clk         (clk),
+        .enable      (pipeline_change | !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (pipeline_clk)
+    );
 
 endmodule

@@ -59,7 +59,19 @@ module rcb_input (
         end
     end
 
-    always @(posedge skid_clk) begin
+    // The RE and its flags are taken only with a valid RE, so the lines of
+    // an idle port do not reach the intake. They are read only while
+    // skid_valid is high, that is after an edge of this gate.
+    wire skid_data_clk;
+
+    rcb_clock_gate u_skid_data_gate (
+        .clk         (clk),
+        .enable      (re_ready & re_valid),
+        .test_enable (scan_en),
+        .gated_clk   (skid_data_clk)
+    );
+
+    always @(posedge skid_data_clk) begin
         skid_i   <= re_i;
         skid_q   <= re_q;
         skid_sof <= re_sof;
@@ -134,9 +146,10 @@ module rcb_input (
 
     wire index_clk;
 
+    // The index moves only when an RE is taken.
     rcb_clock_gate u_index_gate (
         .clk         (clk),
-        .enable      (re_ready | !rst_n),
+        .enable      (take | !rst_n),
         .test_enable (scan_en),
         .gated_clk   (index_clk)
     );
@@ -169,9 +182,11 @@ module rcb_input (
 
     wire frame_clk;
 
+    // The length and cause move only at a search start or when an RE is
+    // taken (pass_done and frame_error both need one).
     rcb_clock_gate u_frame_gate (
         .clk         (clk),
-        .enable      (re_ready | search_start | !rst_n),
+        .enable      (take | search_start | !rst_n),
         .test_enable (scan_en),
         .gated_clk   (frame_clk)
     );

@@ -67,6 +67,9 @@ module rcb_regs #(
         .q     (request_seen)
     );
 
+    // clock of the flags, gated at the end of this module
+    wire flag_clk;
+
     reg request_taken;
     reg access;
 
@@ -94,15 +97,19 @@ module rcb_regs #(
     end
 
     // one access per rising request, acknowledged until the request falls
-    always @(posedge clk or negedge rst_n) begin
+    wire request_taken_next = request_seen;
+    wire access_next        = capture;
+    wire cross_ack_next     = access | (cross_ack & request_seen);
+
+    always @(posedge flag_clk or negedge rst_n) begin
         if (!rst_n) begin
             request_taken <= 1'b0;
             access        <= 1'b0;
             cross_ack     <= 1'b0;
         end else begin
-            request_taken <= request_seen;
-            access        <= capture;
-            cross_ack     <= access | (cross_ack & request_seen);
+            request_taken <= request_taken_next;
+            access        <= access_next;
+            cross_ack     <= cross_ack_next;
         end
     end
 
@@ -156,13 +163,16 @@ module rcb_regs #(
     wire write_ignored = (start_command | config_command) & busy;
     wire config_error  = start_command & !busy & !config_valid;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire search_start_next = start_command & !busy & config_valid;
+    wire search_stop_next  = stop_command & busy;
+
+    always @(posedge flag_clk or negedge rst_n) begin
         if (!rst_n) begin
             search_start <= 1'b0;
             search_stop  <= 1'b0;
         end else begin
-            search_start <= start_command & !busy & config_valid;
-            search_stop  <= stop_command & busy;
+            search_start <= search_start_next;
+            search_stop  <= search_stop_next;
         end
     end
 
@@ -183,7 +193,18 @@ module rcb_regs #(
     reg load_thresh2;
     reg load_thresh3;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire [7:0] load_next = {
+        write_access & select_irq_enable,
+        config_open & select_levels,
+        config_open & select_start_period,
+        config_open & select_bin_step,
+        config_open & select_thresh0,
+        config_open & select_thresh1,
+        config_open & select_thresh2,
+        config_open & select_thresh3
+    };
+
+    always @(posedge flag_clk or negedge rst_n) begin
         if (!rst_n) begin
             load_irq_enable   <= 1'b0;
             load_levels       <= 1'b0;
@@ -194,14 +215,8 @@ module rcb_regs #(
             load_thresh2      <= 1'b0;
             load_thresh3      <= 1'b0;
         end else begin
-            load_irq_enable   <= write_access & select_irq_enable;
-            load_levels       <= config_open & select_levels;
-            load_start_period <= config_open & select_start_period;
-            load_bin_step     <= config_open & select_bin_step;
-            load_thresh0      <= config_open & select_thresh0;
-            load_thresh1      <= config_open & select_thresh1;
-            load_thresh2      <= config_open & select_thresh2;
-            load_thresh3      <= config_open & select_thresh3;
+            {load_irq_enable, load_levels, load_start_period, load_bin_step,
+             load_thresh0, load_thresh1, load_thresh2, load_thresh3} <= load_next;
         end
     end
 
@@ -356,15 +371,43 @@ module rcb_regs #(
     // an event that recurs in the cycle of its clearing write stays set
     wire [7:0] event_clear = (write_access & select_events) ? access_wdata[7:0] : 8'd0;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire [7:0] events_next = (events & ~event_clear) | event_set;
+    wire       irq_next    = |(events & irq_enable);
+
+    always @(posedge flag_clk or negedge rst_n) begin
         if (!rst_n) begin
             events <= 8'd0;
             irq    <= 1'b0;
         end else begin
-            events <= (events & ~event_clear) | event_set;
-            irq    <= |(events & irq_enable);
+            events <= events_next;
+            irq    <= irq_next;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Flag clock
+    // ------------------------------------------------------------------------
+
+    // The access, command, load and event flags above hold their value in
+    // most cycles. Their clock runs only in a cycle in which one of them
+    // takes a new value, or while rst_n is low, so each flag takes exactly
+    // the value that a free-running clock would give it. The synchroniser
+    // of the request stays on the free clock.
+    wire flag_change = |({request_taken_next, access_next, cross_ack_next,
+                          search_start_next, search_stop_next, load_next,
+                          events_next, irq_next} ^
+                         {request_taken, access, cross_ack,
+                          search_start, search_stop,
+                          load_irq_enable, load_levels, load_start_period, load_bin_step,
+                          load_thresh0, load_thresh1, load_thresh2, load_thresh3,
+                          events, irq});
+
+    rcb_clock_gate u_flag_gate (
+        .clk         (clk),
+        .enable      (flag_change | !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (flag_clk)
+    );
 
     // ------------------------------------------------------------------------
     // Read data
