@@ -4,7 +4,7 @@
 
 MEASURE_DIR ?= $(BUILD)/measure
 
-.PHONY: clock-report gds-layers power-final wire-model
+.PHONY: clock-report clock-wire gds-layers power-final wire-model
 
 # ----------------------------------------------------------------------------
 # Clock trees, macro lead and utilization
@@ -67,6 +67,23 @@ POWER_FINAL_OUT  ?= $(MEASURE_DIR)/power
 power-final:
 	POWER_ODB=$(POWER_FINAL_ODB) POWER_SPEF=$(POWER_FINAL_SPEF) POWER_OUT=$(POWER_FINAL_OUT) \
 	    bash scripts/power.sh
+
+# ----------------------------------------------------------------------------
+# Clock wire
+# ----------------------------------------------------------------------------
+
+CLOCK_WIRE_ODB  ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_WIRE_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+CLOCK_WIRE_OUT  ?= $(MEASURE_DIR)/clock-wire
+
+# Routed clock wire by layer and level, and its ground and coupling
+# capacitance in the typical extraction that power-final reads.
+clock-wire:
+	@mkdir -p $(CLOCK_WIRE_OUT)
+	CLOCK_WIRE_ODB=$(CLOCK_WIRE_ODB) CLOCK_WIRE_OUT=$(CLOCK_WIRE_OUT) \
+	    openroad -no_splash -no_init -exit -threads 1 scripts/clock_wire.tcl > $(CLOCK_WIRE_OUT)/clock_wire.log 2>&1 \
+	    || { tail -5 $(CLOCK_WIRE_OUT)/clock_wire.log; exit 1; }
+	$(PYTHON) scripts/clock_wire_caps.py $(CLOCK_WIRE_SPEF) $(CLOCK_WIRE_OUT)
 
 # ----------------------------------------------------------------------------
 # Wire model

@@ -95,3 +95,5 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 global_connect
+
+source $::env(RCB_FLOW)/clock_ndr.tcl

@@ -46,25 +46,47 @@ step flow-eco    make --no-print-directory eco || echo "the ECO stage stopped, t
 step flow-finish make --no-print-directory finish || { echo "the final stage stopped"; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Own checks on the final layout
+# ----------------------------------------------------------------------------
+
+# They read only the flow's results and write their own folders, so they
+# run beside sign-off, which takes most of the time; their lines follow
+# sign-off's in the summary.
+own_steps() {
+    summary=$logs/own-summary.txt
+    : > "$summary"
+    failed=0
+    step scan-sim       make --no-print-directory scan-sim
+    step xcheck         make --no-print-directory xcheck
+    step xcheck-rtl     make --no-print-directory xcheck-rtl
+    step floorplan-scan make --no-print-directory check-floorplan CHECK_STAGE=6_final
+    step gds-layers     make --no-print-directory gds-layers
+    step clock-report   make --no-print-directory clock-report
+    step power-final    make --no-print-directory power-final
+    step clock-wire     make --no-print-directory clock-wire
+    step layout-image   make --no-print-directory layout-image
+    step handoff        make --no-print-directory handoff
+    echo "$failed" > "$logs/own-failed"
+}
+rm -f "$logs/own-failed"
+own_steps > "$logs/own-steps.out" 2>&1 &
+own_pid=$!
+
+# ----------------------------------------------------------------------------
 # Sign-off, both modes, every check
 # ----------------------------------------------------------------------------
 
 # SIGNOFF_RECORD=1 renews runs/signoff.csv from this run's figures.
 step signoff signoff run signoff/rcb.toml ${SIGNOFF_RECORD:+--record}
 
-# ----------------------------------------------------------------------------
-# Own checks on the final layout
-# ----------------------------------------------------------------------------
-
-step scan-sim       make --no-print-directory scan-sim
-step xcheck         make --no-print-directory xcheck
-step xcheck-rtl     make --no-print-directory xcheck-rtl
-step floorplan-scan make --no-print-directory check-floorplan CHECK_STAGE=6_final
-step gds-layers     make --no-print-directory gds-layers
-step clock-report   make --no-print-directory clock-report
-step power-final    make --no-print-directory power-final
-step layout-image   make --no-print-directory layout-image
-step handoff        make --no-print-directory handoff
+wait "$own_pid"
+cat "$logs/own-summary.txt" | tee -a "$summary"
+if [ -f "$logs/own-failed" ]; then
+    failed=$((failed + $(cat "$logs/own-failed")))
+else
+    echo "the own checks stopped without a count" | tee -a "$summary"
+    failed=$((failed + 1))
+fi
 
 echo "$failed failed" | tee -a "$summary"
 [ "$failed" -eq 0 ]
