@@ -14,8 +14,15 @@ set run_dir $::env(POWER_RUN_DIR)
 if {$::env(POWER_SPEF) ne ""} {
     read_spef $::env(POWER_SPEF)
 } else {
+    # The functional SDC leaves the clocks ideal, and the estimate skips
+    # the nets of an ideal clock, so the clock wire of a built tree read
+    # zero and the estimate at the tree fell a point or more short of the
+    # final layout. The clocks are propagated for the estimate only, so the
+    # timing view stays that of the final measurement.
     source $::env(POWER_RC)
+    set_propagated_clock [all_clocks]
     estimate_parasitics -placement
+    unset_propagated_clock [all_clocks]
 }
 
 # Drivers of loaded nets that have no parasitics.
