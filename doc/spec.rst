@@ -591,7 +591,9 @@ banks a hard placement blockage and the channel mouths soft ones, with the
 pin windows exempt. Cells along each bank's pin edge are held to half density
 to leave room for hold buffers on the macro inputs.
 
-Signals use Metal1 to Metal5 and TopMetal1. The supply grid has Metal1
+Signals use Metal1 to Metal5 and TopMetal1. The clock nets above the
+leaves, those that drive only buffers and gates, are routed with twice the
+minimum spacing on Metal2 to Metal5. The supply grid has Metal1
 followpins, vertical TopMetal1 straps that are also the supply pins, and
 Metal5 straps over each macro. No shape of the block is on TopMetal2.
 

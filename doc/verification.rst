@@ -164,21 +164,21 @@ The outputs are checked as listed below.
 4.3 Results
 -----------
 
-The results below are those of the final netlist of run c12 (commit 1ce5abd),
+The results below are those of the final netlist of run c13 (commit ca3ce56),
 with the clock tree, hold buffers, antenna diodes and the scan_out port
 buffers. The placed netlist of
 an earlier commit failed the reset check because every chain ended on a
 flop without a reset and drove scan_out straight. The stitching now gates
 each scan_out with ``scan_mode``, as the RTL's tie does.
 
-.. table:: Gate-level results, final netlist of run c12
+.. table:: Gate-level results, final netlist of run c13
 
    ==============  ======  ==================================================================
    Target          Result  Finding
    ==============  ======  ==================================================================
    scan-sim        PASS    Chain 0 of 543 flops and chains 1 to 7 of 542, all in order,
-                           1,182 shift cycles in 72 s
-   xcheck          PASS    169 checks of 14 control outputs known after reset, in 12 s
+                           1,182 shift cycles in 82 s
+   xcheck          PASS    169 checks of 14 control outputs known after reset, in 17 s
    xcheck-rtl      PASS    The RTL ties scan_out low
    ==============  ======  ==================================================================
 
@@ -190,8 +190,9 @@ file with two neighbours swapped. The reset check on a copy of the RTL in
 which ``re_ready`` resets to X reported ``re_ready`` unknown in every check.
 
 Sign-off's own gate-level runs (check ``gatesim``) passed all twelve bench
-runs on the synthesized and the final netlist of run c12, each from four
-initial states.
+runs on the synthesized and the final netlist of run c13, each from four
+initial states. The figures of run c12 (commit 1ce5abd), the layout of
+release 1.0, were the same apart from the run times (72 s and 12 s).
 
 5. Coverage
 ===========
@@ -200,17 +201,18 @@ Line and branch coverage are measured by ``signoff run signoff/rcb.toml
 --only coverage`` over the twelve runs of design.json, and CI runs the check
 in its sign-off group. The sign-off bar is 90% for each. The figures below
 were measured before and after the framing run gained its long search, its
-short streamed subframes and its STOPs, and on the RTL of run c12 (commit
-1ce5abd), which holds the shared bank sequencer.
+short streamed subframes and its STOPs, on the RTL of run c12 (commit
+1ce5abd), which holds the shared bank sequencer, and on the RTL of run c13
+(commit ca3ce56), which holds the flag groups and the intake gates.
 
 .. table:: Coverage of the RTL
 
-   ==========  ========================  ========================  ========================
-   Measure     Before                    After                     Run c12
-   ==========  ========================  ========================  ========================
-   Lines       98.7% (1,232 of 1,248)    99.4% (1,241 of 1,248)    99.4% (1,250 of 1,257)
-   Branches    98.6% (645 of 654)        99.4% (650 of 654)        99.4% (652 of 656)
-   ==========  ========================  ========================  ========================
+   ==========  ========================  ========================  ========================  ========================
+   Measure     Before                    After                     Run c12                   Run c13
+   ==========  ========================  ========================  ========================  ========================
+   Lines       98.7% (1,232 of 1,248)    99.4% (1,241 of 1,248)    99.4% (1,250 of 1,257)    99.4% (1,240 of 1,247)
+   Branches    98.6% (645 of 654)        99.4% (650 of 654)        99.4% (652 of 656)        99.4% (654 of 658)
+   ==========  ========================  ========================  ========================  ========================
 
 The branches that no run reaches are listed below.
 
@@ -240,15 +242,16 @@ holds bit 10 of the subframe count at 0.
 
 .. table:: Mutants caught
 
-   ==========  =====  ========  ========
-   Draw        Bar    Run c8    Run c12
-   ==========  =====  ========  ========
-   All         26     26        26
-   Control     14     17        18
-   ==========  =====  ========  ========
+   ==========  =====  ========  ========  ========
+   Draw        Bar    Run c8    Run c12   Run c13
+   ==========  =====  ========  ========  ========
+   All         26     26        26        26
+   Control     14     17        18        18
+   ==========  =====  ========  ========  ========
 
-Run c12 (commit 1ce5abd) holds the shared bank sequencer. The draw is made
-anew from the changed RTL, so its mutants differ from those of c8.
+Run c12 (commit 1ce5abd) holds the shared bank sequencer and run c13
+(commit ca3ce56) the flag groups and the intake gates. The draw is made
+anew from the changed RTL, so its mutants differ from run to run.
 
 The gate-window checks of section 6.1 do not take part in the draw. The
 draw builds the bench on the RTL as Yosys reads it, flattened and with its
