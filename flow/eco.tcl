@@ -63,19 +63,44 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_IHPSG13_*" *]
 # Capacitance
 # A port buffer left at sg13g2_buf_1 far from its pin read 314 fF at sign-off
 # in run c10, against its 300 fF, so every driver over its limit on this
-# extraction is sized up below.
-sta::redirect_string_begin
-report_check_types -max_capacitance -violators
-set text [sta::redirect_string_end]
-set heavy_pins {}
-foreach line [split $text "\n"] {
-  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-    if {[lsearch -exact $heavy_pins $name] < 0} {
-      lappend heavy_pins $name
-      puts "eco: $name over its capacitance limit"
+# extraction is sized up below. In run c13 a repair buffer under its limit
+# here read 307 fF at sign-off, after the ECO's routing and antenna diodes,
+# so a buffer is sized up from ECO_CAP_MARGIN (10%) below its limit: the
+# design-wide limit is set to that share of each size's Liberty limit in
+# turn, and the pins that break it on a buffer of that size are taken.
+set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 0.10}]
+proc rcb_cap_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set names {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      if {[lsearch -exact $names $name] < 0} {
+        lappend names $name
+      }
     }
   }
+  return $names
 }
+set heavy_pins {}
+foreach name [rcb_cap_violators] {
+  lappend heavy_pins $name
+  puts "eco: $name over its capacitance limit"
+}
+# Liberty limits of the buffer outputs at the slow corner, in pF
+set buffer_cap_limits {sg13g2_buf_1 0.3 sg13g2_buf_2 0.6 sg13g2_buf_4 1.2}
+dict for {master limit} $buffer_cap_limits {
+  set_max_capacitance [expr {$limit * (1.0 - $cap_margin)}] [current_design]
+  foreach name [rcb_cap_violators] {
+    if {[get_property [get_cells -of_objects [get_pins $name]] ref_name] ne $master} { continue }
+    if {[lsearch -exact $heavy_pins $name] >= 0} { continue }
+    lappend heavy_pins $name
+    puts "eco: $name within [expr {round($cap_margin * 100)}]% of its capacitance limit"
+  }
+}
+# A design-wide limit above every Liberty limit leaves those in force.
+set_max_capacitance 1000 [current_design]
 
 # Port registers
 source $::env(RCB_FLOW)/port_skew.tcl
@@ -250,6 +275,63 @@ for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} 
   if {![repair_antennas]} { break }
   rcb_eco_route $drc_report
 }
+# The routing of this stage and its diodes can take a buffer over its
+# capacitance limit after all (a port buffer under 90% before the route
+# read over 100% after it on the database of run c13). The routed patch is
+# extracted, and a buffer over its limit is sized up and its nets routed
+# again, twice at most.
+for {set round 1} {$round <= 2} {incr round} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  rcb_read_parasitics $::env(RESULTS_DIR)/5_4_eco.odb
+  set over {}
+  foreach name [rcb_cap_violators] {
+    set driver [get_cells -of_objects [get_pins $name]]
+    if {![regexp {^sg13g2_buf_([124])$} [get_property $driver ref_name] -> size]} {
+      puts "eco: routed, $name over its capacitance limit, no buffer"
+      continue
+    }
+    lappend over $driver
+  }
+  if {[llength $over] == 0} { break }
+  global_route -start_incremental
+  set moved [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set moved [$inst getName] [$inst getLocation]
+  }
+  foreach driver $over {
+    regexp {^sg13g2_buf_([124])$} [get_property $driver ref_name] -> size
+    set master sg13g2_buf_[expr {min(4 * $size, 8)}]
+    replace_cell $driver [lindex [get_lib_cells */$master] 0]
+    puts "eco: routed, round $round, [get_full_name $driver] sized to $master"
+  }
+  detailed_placement
+  check_placement -verbose
+  set again [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set sized [expr {[lsearch -exact [lmap d $over {get_full_name $d}] $name] >= 0}]
+    if {!$sized && [dict exists $moved $name] && [dict get $moved $name] eq [$inst getLocation]} { continue }
+    foreach it [$inst getITerms] {
+      set net [$it getNet]
+      if {$net eq "NULL" || [$net isSpecial]} { continue }
+      dict set again [$net getName] $net
+    }
+  }
+  puts "eco: routed, round $round, [dict size $again] nets to route again"
+  dict for {name net} $again {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental -allow_congestion
+  rcb_eco_route $drc_report
+  for {set antenna 1} {$antenna <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr antenna} {
+    if {![check_antennas]} { break }
+    puts "eco: routed, round $round, antenna repair $antenna"
+    if {![repair_antennas]} { break }
+    rcb_eco_route $drc_report
+  }
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
@@ -258,4 +340,7 @@ orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 rcb_read_parasitics $::env(RESULTS_DIR)/5_4_eco.odb
 lassign [rcb_slacks] setup hold
 puts [format "eco: after, setup %.3f ns, hold %.3f ns" $setup $hold]
+foreach name [rcb_cap_violators] {
+  puts "eco: after, $name over its capacitance limit"
+}
 report_tns
