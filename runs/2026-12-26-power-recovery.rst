@@ -175,19 +175,180 @@ estimates were read the old way.
    =====  ====================================  =========  ======  =========  =====  =====  ===========
 
 "Old" is the estimate without clock wire, "clock" the estimate with it. b0
-and t2 ran at four threads and t1 at eight; t2 is the RTL of commit 4334dc3.
+and t2 ran at four threads and t1 at eight; t2 is a clone of commit ca3ce56,
+with the RTL of 4334dc3.
 On the clock estimate the RTL change takes 0.352 mW off the one-start run
 and 0.279 mW off full load, 1.4 points of ratio. In t1, read the old way,
 the trunk fell from 0.676 mW (c12, final) to 0.257 mW, the register file
 from 0.139 to 0.034 mW and the sequencer from 0.268 to 0.170 mW in the
 one-start run.
 
-5. Closing run
-==============
+5. Closing run c13
+==================
 
-TBD
+Run c13 is ``make signoff`` from a clean clone of commit ca3ce56 beside the
+locked limits, with HOME unset and ``SIGNOFF_RECORD=1``. The flow ran at
+eight threads beside trials and CI for its first hour, so its steps took
+longer than c12's: route 6,028 s (two rounds of antenna repair after the
+first detailed route), ECO 2,435 s (one antenna round), final stage 374 s.
 
-6. Not done
-===========
+.. table:: Flow of c13
 
-TBD
+   ==========================================  =================================
+   Figure                                      c13
+   ==========================================  =================================
+   Clock nets with the spacing rule            357, and 332 with the tree
+                                               builder's rule
+   Early port registers padded after the tree  51 buffers in 20 rounds (b0: 32)
+   Global route                                0 overflow, 3,091,543 um,
+                                               setup +0.32 ns, hold +0.10 ns
+   Detailed route                              0 violations
+   ECO, before (extraction x 1.12 / x 0.88)    setup +0.600 ns, hold -0.003 ns
+   ECO                                         23 hold delay cells, 1 SRAM
+                                               slew buffer, 2 buffers sized up
+   ECO, after                                  setup +0.593 ns, hold +0.099 ns
+   Design area                                 1,255,820 um2, 54% of the core
+   ==========================================  =================================
+
+5.1 Power
+---------
+
+``make power-final`` on the final layout passed: one start **64.0%** of
+full load (7.880 of 12.321 mW), idle 6.1% (0.751 mW), 4,318 of 4,337 flops
+behind clock gates (99.6%), no idle operand toggles.
+
+.. table:: Standard-cell power by part, final layouts, typical corner (mW)
+
+   ===================================  =========  ========  =========  ========
+   Part                                 c12, full  c12, one  c13, full  c13, one
+   ===================================  =========  ========  =========  ========
+   Lanes of slot 0 and their branches   4.289      4.297     4.226      4.235
+   Lanes of slot 1 and their branches   3.852      0.009     3.910      0.008
+   Banks, sequencer and their branches  0.959      0.867     0.950      0.860
+   Clock trunk                          0.676      0.676     0.477      0.477
+   Differential unit and its branch     0.899      0.899     0.896      0.895
+   Top-level hold and repair buffers    0.340      0.259     0.376      0.300
+   Output unit and its branch           0.612      0.341     0.637      0.354
+   Sequencer, intake and register file  0.692      0.645     0.507      0.457
+   Other units                          0.354      0.307     0.340      0.294
+   Total                                12.676     8.301     12.321     7.880
+   ===================================  =========  ========  =========  ========
+
+.. table:: Power by run, final layouts (mW, ratio to full load)
+
+   ========  ======  =========  ======  =========  =========  =========
+   Run       c12     c12 clock  c13     c13 clock  c12 ratio  c13 ratio
+   ========  ======  =========  ======  =========  =========  =========
+   Full      12.676  3.201      12.321  2.995      100%       100%
+   Idle      1.563   0.979      0.751   0.621      12.3%      6.1%
+   One       8.301   2.334      7.880   2.107      65.5%      64.0%
+   ========  ======  =========  ======  =========  =========  =========
+
+The power that runs in both runs besides the lanes of slot 0 fell from
+4.004 to 3.645 mW. The trunk fell by 0.199 mW and the sequencer, intake and
+register file by 0.188 mW in the one-start run; the top-level repair and
+hold buffers rose by 0.041 mW. The trunk figure holds the 51 padding
+buffers of the early port registers (32 in b0, section 6).
+
+5.2 Clock wire
+--------------
+
+.. table:: Routed clock wire by layer, c12 and c13 (um)
+
+   ==========  =========  ========  =========  ========
+   Layer       c12 upper  c12 leaf  c13 upper  c13 leaf
+   ==========  =========  ========  =========  ========
+   Metal2      15,053     31,889    18,079     30,839
+   Metal3      36,703     47,855    51,514     50,074
+   Metal4      11,766     8,038     8,604      9,046
+   Metal5      10,344     4,560     843        10,124
+   TopMetal1   0          0         22         0
+   ==========  =========  ========  =========  ========
+
+.. table:: Clock wire capacitance, flow's extraction (pF; length in mm)
+
+   =====  ======  =====  ======  ======  ========  =====
+   Run    Level   Nets   Length  Ground  Coupling  Total
+   =====  ======  =====  ======  ======  ========  =====
+   c12    upper   681    73.9    7.58    5.02      12.60
+   c12    leaf    925    92.3    8.95    9.14      18.09
+   c12    all     1,606  166.2   16.53   14.16     30.70
+   c13    upper   689    79.1    9.31    0.00      9.31
+   c13    leaf    922    100.1   9.72    10.54     20.26
+   c13    all     1,611  179.1   19.03   10.54     29.57
+   =====  ======  =====  ======  ======  ========  =====
+
+The upper nets read no coupling capacitance at all in c13, in the flow's
+extraction and in sign-off's alike (both OpenRCX with the kit's rules), and
+the 330 root nets with the tree builder's rule read none in c12 either.
+Twice the minimum spacing leaves the neighbours' coupling smaller, not
+zero, so the extraction gives the rule more than it does. A bound: with the
+coupling per micron of c12's upper nets (0.068 fF/um) put back on c13's
+upper nets, in proportion to each net's switching power, the one-start run
+would draw 0.208 mW more and full load 0.273 mW more, 64.2%; with half of
+it, 64.1%. The ratio holds under the limit either way, but the gain of the
+rule itself is not measured here. The upper nets moved from Metal5 to
+Metal3 and grew 5.2 mm; the router was given no layer for clock nets.
+
+5.3 Sign-off
+------------
+
+Sign-off of c13 failed on one item: ``electrical`` read the output of the
+repair buffer ``place13051`` (sg13g2_buf_1) at 307.2 fF against its 300 fF
+at the slow corner, in both modes. The ECO had sized every buffer over its
+limit on its own extraction (x 1.12) before its routing; this one was under
+it there. The other checks read: setup +0.593 ns (slow, func), hold +0.099
+ns (fast), clocks 16 of 16 items, IR drop VSS 1.90 mV (0.16%) and VDD 0.43
+mV (0.04%), LVS 11 of 11 items, routing 6 of 6, antenna 1 of 1, coverage,
+mutants (26 of 30, 18 of 20), gate-level simulation 24 of 24. Its DRC with the extra rules had not
+ended when this record was written (the deck extra4 had run for more than
+two hours), so no DRC figure of c13 is given.
+
+The own steps, which now run beside sign-off, all passed: scan-sim,
+xcheck, xcheck-rtl, floorplan-scan, gds-layers, clock-report, power-final,
+clock-wire, layout-image and handoff (25 of 25 delivery checks).
+
+5.4 ECO capacitance round, trials v1 and v2
+-------------------------------------------
+
+The ECO now sizes a buffer from 10% below its limit (``ECO_CAP_MARGIN``).
+Trial v1 ran that ECO on a copy of c13's routed database: it sized
+``place13051`` and the port buffer ``output4521``, but after its own
+routing and one antenna round its extraction read the port buffer
+``input4499`` over its limit, which had been under 90% before. v1 was
+stopped there (its final stage had begun to rebuild the flow, since the
+copied results were older than the clone's sources). The ECO then gained a
+post-route round: the patch is extracted again, and a buffer over its
+limit is sized up and its nets routed again, twice at most. Trial v2 ran
+the ECO so changed on a fresh copy, sized ``input4499`` in the first
+post-route round and found nothing in the second, then ran the final stage
+(``do-finish do-gds``). ``signoff run --only electrical,slack,clocks`` on
+v2 passed 19 of 19, 39 of 39 and 16 of 16 items, with setup +0.593 ns and
+hold +0.099 ns. v2 is no closing run: its flow up to the route is c13's,
+and the rest of sign-off was not run on it.
+
+6. Not done and noticed
+=======================
+
+* No layer range was given to the clock nets. The upper nets moved from
+  Metal5 to Metal3, which has the highest capacitance per micron in the
+  flow's model (0.210 fF/um against 0.173 on Metal4); a range on Metal4 and
+  Metal5 was not tried.
+* The gain of the spacing rule itself is not measured, since the
+  extraction drops the coupling of the nets that carry a rule (section
+  5.2). The bound is given instead.
+* The early port registers took 51 padding buffers after the tree, in 20
+  rounds, the loop's limit, against 32 in b0: the mean clk arrival on the
+  estimate rose from 2.715 ns (b0) to 2.964 ns in c13 (2.709 ns in t1). The
+  chain ahead of ``u_input/re_ready`` is about 20 sg13g2_buf_2 deep and
+  runs in every cycle. The cause of the later mean was not found.
+* The post-tree hold repair of t1 stopped at -0.151 ns on
+  ``u_screen/threshold_c[17]`` (RSZ-0064), a path from a register-file
+  threshold across a skew of 1.7 ns into the screen's second gate level.
+  Global route and the ECO repaired the rest in c13 (hold +0.099 ns at
+  sign-off).
+* ``make lint`` stops on warnings of the kit's SRAM models and of the
+  locked clock-gate model; it is not part of ``make test``, and the RTL of
+  this attempt adds none of its own.
+* Sign-off's routing check notes that nets with a non-default rule were
+  held to the LEF's spacing, not to that rule's.

@@ -58,6 +58,12 @@ the flow's design area (cells and macros).
    3      1ce5abd 1,867 x 1,244        route         n/r       n/r      n/r        n/a       0      1,255,179    2026-12-25-closing-run
    3      1ce5abd 1,867 x 1,244        sign-off      +0.74     0        +0.101     n/a       0      1,255,179    2026-12-25-closing-run
    3      1ce5abd 1,867 x 1,244        release       +0.74     0        +0.101     n/a       0      1,255,179    2026-12-25-closing-run
+   3      (e) b0  1,867 x 1,244        clock tree    n/r       n/r      n/r        n/a       n/a    1,247,664    2026-12-26-power-recovery
+   3      (e) t1  1,867 x 1,244        clock tree    n/r       n/r      n/r        n/a       n/a    1,246,142    2026-12-26-power-recovery
+   3      (e) t2  1,867 x 1,244        clock tree    n/r       n/r      n/r        n/a       n/a    1,246,858    2026-12-26-power-recovery
+   3      ca3ce56 1,867 x 1,244        global route  +0.32     0        +0.10 (b)  0         n/a    1,254,960    2026-12-26-power-recovery
+   3      ca3ce56 1,867 x 1,244        route         n/r       n/r      n/r        n/a       0      1,255,390    2026-12-26-power-recovery
+   3      ca3ce56 1,867 x 1,244        sign-off (f)  +0.59     0        +0.099     n/a       n/r    1,255,820    2026-12-26-power-recovery
    =====  ======= ===================  ============  ========  =======  =========  ========  =====  ===========  ===========================
 
 n/a: the stage has no such figure. n/r: not read from this run's reports.
@@ -77,6 +83,12 @@ working trees on the placement of 87f30da (a1, a2, b) or on a placement of
 their own (c, abc). Their clock-tree rows are read after the post-tree
 repair, on the estimate at the slow corner without margin, and their area
 is that of the cells and macros in the database.
+
+(e) marks the trials of the fourth power attempt: b0 is the RTL of release
+1.0 and t1 an earlier working tree of the flag-group change, each run to
+the clock tree on the flow of 04571c3, and t2 is a clone of ca3ce56 run to
+the clock tree. (f)
+failed the electrical check on one buffer's load (run c13).
 
 The BINS = 3 runs on the 1,851 x 1,234 um core were synthesized from the
 working tree of commit 40b7308 while the DETECT best-bin write of cdda4ec was
