@@ -300,9 +300,11 @@ limit on its own extraction (x 1.12) before its routing; this one was under
 it there. The other checks read: setup +0.593 ns (slow, func), hold +0.099
 ns (fast), clocks 16 of 16 items, IR drop VSS 1.90 mV (0.16%) and VDD 0.43
 mV (0.04%), LVS 11 of 11 items, routing 6 of 6, antenna 1 of 1, coverage,
-mutants (26 of 30, 18 of 20), gate-level simulation 24 of 24. Its DRC with the extra rules had not
-ended when this record was written (the deck extra4 had run for more than
-two hours), so no DRC figure of c13 is given.
+mutants (26 of 30, 18 of 20), gate-level simulation 24 of 24, DRC with the kit's 862 rules 0 violations
+(9,306 s), goals 2 of 2. Verdict: SIGNOFF FAIL, 28 checks passed, failed
+electrical; frozen, rebuilt, levels, faults and record not applicable. The
+run wrote 14 figures to its own ``runs/signoff.csv``; the committed record
+stays that of run c12.
 
 The own steps, which now run beside sign-off, all passed: scan-sim,
 xcheck, xcheck-rtl, floorplan-scan, gds-layers, clock-report, power-final,

@@ -63,7 +63,7 @@ the flow's design area (cells and macros).
    3      (e) t2  1,867 x 1,244        clock tree    n/r       n/r      n/r        n/a       n/a    1,246,858    2026-12-26-power-recovery
    3      ca3ce56 1,867 x 1,244        global route  +0.32     0        +0.10 (b)  0         n/a    1,254,960    2026-12-26-power-recovery
    3      ca3ce56 1,867 x 1,244        route         n/r       n/r      n/r        n/a       0      1,255,390    2026-12-26-power-recovery
-   3      ca3ce56 1,867 x 1,244        sign-off (f)  +0.59     0        +0.099     n/a       n/r    1,255,820    2026-12-26-power-recovery
+   3      ca3ce56 1,867 x 1,244        sign-off (f)  +0.59     0        +0.099     n/a       0      1,255,820    2026-12-26-power-recovery
    =====  ======= ===================  ============  ========  =======  =========  ========  =====  ===========  ===========================
 
 n/a: the stage has no such figure. n/r: not read from this run's reports.

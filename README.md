@@ -36,12 +36,12 @@ named.**
   checks. Sign-off gave **SIGNOFF FAIL** on one item of one check:
   `electrical`, where the output of the repair buffer `place13051`
   (sg13g2_buf_1) carries 307.2 fF against its 300 fF at the slow corner, in
-  both modes. The other checks read had passed: lock (judged beside the
-  locked limits), timing at every corner in both modes (setup
-  +0.593 ns, hold +0.099 ns), clocks, IR drop, LVS, routing, antennas,
-  coverage, mutants and gate-level simulation. Its DRC with the extra
-  rules, and the goals and record checks after it, were still running when
-  this README was written, so no figure of theirs is given here.
+  both modes. The other 28 checks passed, lock and goals among them
+  (judged beside the locked limits), DRC with the kit's 862 rules and LVS
+  clean, setup +0.593 ns and hold +0.099 ns; frozen, rebuilt, levels,
+  faults and record were not applicable. The run wrote its figures to its
+  own `runs/signoff.csv`; the committed one stays that of run c12, the
+  record of release 1.0.
 - The fix (`flow/eco.tcl`, commit dd719da): the ECO stage sizes up a
   buffer from 10% below its capacitance limit, and after its own routing
   and diodes extracts the patch again and sizes any buffer over its limit.
@@ -74,9 +74,9 @@ otherwise.
 |---|---|---|---|
 | Throughput, 432-RE subframes | at most 1,400 cycles | 1,313 cycles | bench run `workload`, sign-off `bench` |
 | Update, last RE to first rotated RE | at most 28 cycles | 24 cycles | sequencer schedule in simulation, commit 34cabad |
-| Size | 42,379 planned cells at BINS = 3 | 44,188 synthesized (flow synthesis report); size check passed | sign-off `size` |
+| Size | 42,379 planned cells at BINS = 3 | 44,184 synthesized, 42,232 without buffers and ties | sign-off `size` |
 | Macros | four: three banks and the RE buffer | four | sign-off `macros` |
-| Outline | die 1,887.20 x 1,263.62 um (goal 2,384,704 um2) | die 1,887.20 x 1,263.62 um, the outline of the flow's settings; 54.3% of the core | `flow/config.mk`, `make clock-report`; sign-off `goals` of c13 not read (c12 passed) |
+| Outline | die 1,887.20 x 1,263.62 um (goal 2,384,704 um2) | die 1,887.20 x 1,263.62 um (2,384,704 um2); 54.3% of the core | sign-off `goals`, `make clock-report` |
 | Setup, clk, slow corner, func | met | +0.593 ns | sign-off `slack` |
 | Hold, every corner and mode | met | +0.099 ns (fast corner) | sign-off `slack` |
 | Slew, capacitance, fanout, port buffers | within limits | **1 pin over**: `place13051/X` 307.2 fF against 300 fF (slow, both modes); fixed by the ECO of dd719da on c13's database in trial v2 | sign-off `electrical` |
@@ -94,13 +94,13 @@ otherwise.
 | Scan | 8 chains within one flop | 543 x 1, 542 x 7, one lockup latch; shift simulation passes | `make scan-sim` |
 | Routing | no overflow, no violation | 0 overflow at global route, 0 router violations | flow logs, sign-off `routing` |
 | Antennas | none | 0 nets over the rule | sign-off `antenna` |
-| DRC and LVS | clean | LVS passed (11 of 11 items); DRC of c13 not finished when this was written (c12: 0 markers with 862 rules) | sign-off `drc`, `lvs` |
+| DRC and LVS | clean | DRC 0 violations (862 rules), LVS 0 opens and 0 shorts (11 of 11 items) | sign-off `drc`, `lvs` |
 | No TopMetal2 shape | none | none | `make gds-layers`, sign-off `routing` |
 | Delivery | builds and passes its checks | 25 of 25 delivery checks pass | `make handoff` |
 
 Closed: the RTL freeze and the outline goal, the one-start and idle power
 ratios and the gated-flop share on c13's final layout, timing at every
-corner in both modes, the SRAMs clocked early, routing, antennas, LVS, GDS
+corner in both modes, the SRAMs clocked early, routing, antennas, DRC, LVS, GDS
 without TopMetal2, the scan chains and their shift simulation, the
 four-state reset checks, coverage and mutants in CI, the ECO stage on a
 routed database, and the delivery with its checks.
