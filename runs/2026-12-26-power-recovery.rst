@@ -281,14 +281,28 @@ buffers of the early port registers (32 in b0, section 6).
 The upper nets read no coupling capacitance at all in c13, in the flow's
 extraction and in sign-off's alike (both OpenRCX with the kit's rules), and
 the 330 root nets with the tree builder's rule read none in c12 either.
-Twice the minimum spacing leaves the neighbours' coupling smaller, not
-zero, so the extraction gives the rule more than it does. A bound: with the
-coupling per micron of c12's upper nets (0.068 fF/um) put back on c13's
-upper nets, in proportion to each net's switching power, the one-start run
-would draw 0.208 mW more and full load 0.273 mW more, 64.2%; with half of
-it, 64.1%. The ratio holds under the limit either way, but the gain of the
-rule itself is not measured here. The upper nets moved from Metal5 to
-Metal3 and grew 5.2 mm; the router was given no layer for clock nets.
+This is how the kit's extraction rules split the capacitance, not a loss.
+Their tables (``rcx_patterns.rules`` of the flow's platform) give a
+coupling capacitance only to a neighbour at the minimum spacing of 0.21 um,
+and count a neighbour at 0.42 um or more as fringe to ground. On Metal3
+over Metal2, for example, one side of a 0.2 um wire carries 0.117 fF/um of
+coupling and 0.018 fF/um of fringe with a neighbour at 0.21 um, 0.086 fF/um
+of fringe and no coupling at 0.42 um, and 0.049 fF/um with none within
+2.52 um; Metal2 and Metal4 read within 3% of this. Every wire of a net with
+twice the minimum spacing has its neighbours at 0.42 um or more, so its
+whole capacitance is ground in the SPEF, and the total is the rules'
+figure. Timing and power read the total, so the spacing rule is credited
+with what the rules give it, a cut of about a third per side where a
+neighbour would otherwise sit at minimum spacing. A probe on c13's final
+layout confirmed that the rule on the nets plays no part: the DEF written
+from the final database with every ``NONDEFAULTRULE`` taken off its nets,
+read back and extracted with the same rules, gave the same upper-net
+capacitance (9.36 pF against 9.31 pF from the database with the rules on),
+again all ground. An earlier reading of this record took the zero coupling
+for a loss and bounded the ratio at 64.2% with c12's coupling per micron
+put back; that bound counted the neighbours' capacitance twice and is
+withdrawn. The upper nets moved from Metal5 to Metal3 and grew 5.2 mm; the
+router was given no layer for clock nets.
 
 5.3 Sign-off
 ------------
@@ -336,9 +350,9 @@ and the rest of sign-off was not run on it.
   Metal5 to Metal3, which has the highest capacitance per micron in the
   flow's model (0.210 fF/um against 0.173 on Metal4); a range on Metal4 and
   Metal5 was not tried.
-* The gain of the spacing rule itself is not measured, since the
-  extraction drops the coupling of the nets that carry a rule (section
-  5.2). The bound is given instead.
+* The gain of the spacing rule alone was not measured by a run without
+  it; the run's figures change the RTL and the rule together (section 5.2
+  gives how the extraction credits the rule).
 * The early port registers took 51 padding buffers after the tree, in 20
   rounds, the loop's limit, against 32 in b0: the mean clk arrival on the
   estimate rose from 2.715 ns (b0) to 2.964 ns in c13 (2.709 ns in t1). The

@@ -61,10 +61,11 @@ takes its RE value and flags only with a valid RE and its index and frame
 registers only when an RE is taken, and the clock nets above the leaves
 have twice the minimum spacing. It also found why the estimate at the clock
 tree read a point low: the power script gave the nets of the ideal clocks
-no wire. The extraction gives the spaced clock nets no coupling
-capacitance at all, which flatters the spacing rule; with the coupling of
-c12's upper clock nets put back, the ratio would read 64.2% (the run record
-gives the bound).
+no wire. The spaced clock nets read no coupling
+capacitance in the extraction, because the kit's extraction rules tabulate
+coupling only at minimum spacing and count farther neighbours as fringe to
+ground; their total capacitance is the rules' figure (run record, section
+5.2).
 
 The table gives the targets of the specification against the measured
 figures. All come from run c13 at commit ca3ce56 unless a row says
