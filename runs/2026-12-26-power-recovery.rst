@@ -354,10 +354,10 @@ and the rest of sign-off was not run on it.
   it; the run's figures change the RTL and the rule together (section 5.2
   gives how the extraction credits the rule).
 * The early port registers took 51 padding buffers after the tree, in 20
-  rounds, the loop's limit, against 32 in b0: the mean clk arrival on the
-  estimate rose from 2.715 ns (b0) to 2.964 ns in c13 (2.709 ns in t1). The
-  chain ahead of ``u_input/re_ready`` is about 20 sg13g2_buf_2 deep and
-  runs in every cycle. The cause of the later mean was not found.
+  rounds, the loop's limit, against 32 in b0, and the mean clk arrival on
+  the estimate rose from 2.715 ns (b0) to 2.964 ns in c13 (2.709 ns in t1).
+  A later study of the tree databases of b0, t1, t2 and c13 (section 7)
+  found the causes, and the padding was left as it is for this release.
 * The post-tree hold repair of t1 stopped at -0.151 ns on
   ``u_screen/threshold_c[17]`` (RSZ-0064), a path from a register-file
   threshold across a skew of 1.7 ns into the screen's second gate level.
@@ -368,3 +368,60 @@ and the rest of sign-off was not run on it.
   this attempt adds none of its own.
 * Sign-off's routing check notes that nets with a non-default rule were
   held to the LEF's spacing, not to that rule's.
+
+7. Port-register padding
+========================
+
+The study read the four trees after the post-tree script, and the same
+trees with the padding taken out in memory, on the flow's estimate at the
+slow corner. In this flow ``4_1_cts.odb`` is written after that script, so
+all four are after the padding.
+
+.. table:: Clock tree and padding by trial (slow corner, estimate)
+
+   ===========================================  =====  =====  ===========
+   Figure                                       b0     t1     t2 and c13
+   ===========================================  =====  =====  ===========
+   clk mean arrival (ns)                        2.715  2.709  2.964
+   Depth of the root tree                       3      3      4
+   Trunk buffers                                12     13     15
+   Arrival at the trunk gates' clock pin (ns)   1.089  1.115  1.341
+   Registers on the free clock                  60     8      8
+   ``u_input/re_ready`` before padding (ns)     -1.51  -1.98  -2.25
+   Padding cells (clk and reg_clk)              32     72     51
+   Padding rounds                               12     17     20
+   ===========================================  =====  =====  ===========
+
+The mean is later because the root tree is one level deeper in t2 and c13,
+which moves every gated register 0.23 to 0.25 ns. The branches below the
+gates average out within 0.02 ns, the new gate groups kept t1's root tree
+at three levels, and the spacing rule is applied after the padding (taking
+all 689 rules off c13's tree leaves the mean at 2.964 ns). The deeper root
+tree follows a wider spread of its sinks: in the placement of t2 and c13
+the register file lies 305 um further east and the screen 203 um further
+west than in b0 and t1, and the trunk's gates reach x = 1,626 um. That
+global placement ran 19 routability rounds against 10 and ended with 6.5%
+more wire length. Only ``rcb_input.v`` differs between t1 and t2, so this
+reads as placer variation, which a second placement would have to confirm.
+
+The padding grew for three reasons. A later mean delays the gated port
+registers with it, so only the one free-clock port register,
+``u_input/re_ready``, loses the 0.25 ns (about two buffers). The 53 flags
+that are now gated emptied the free-clock branch from 60 registers to 8,
+which the tree builder built two levels deep in place of five, so
+``re_ready`` arrives 0.50 ns earlier still (about four buffers). And the
+split skid gate left ``u_input/skid_valid`` alone under its gate with no
+buffer below it, so it takes a chain of 13 buffers where b0 shared 4. On
+c13's final layout the padding draws 0.109 mW in the full-load run, 0.061
+mW of it on the ``re_ready`` chain.
+
+A change to the padding was tried on a copy of c13's tree only: delay cells
+(``sg13g2_dlygate4sd3_1``, about 0.6 ns at the slow corner) while more than
+0.65 ns is missing, then ``sg13g2_buf_2``, and padding at a leaf buffer's
+input where every load of that buffer is an early port register. It placed
+30 cells in 6 rounds in place of 51 in 20, narrowed the port registers'
+window at the slow corner from -0.469 to +0.527 ns to -0.255 to +0.527 ns,
+and cut the padding's power on the estimate from 0.086 to 0.035 mW, about
+0.2 points of the one-start ratio. It was not routed, and delay cells in a
+clock path still need the clock-pin slew, hold and sign-off's clock checks
+on a routed layout, so it is left for a later release.
