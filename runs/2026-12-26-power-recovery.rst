@@ -346,10 +346,9 @@ and the rest of sign-off was not run on it.
 6. Not done and noticed
 =======================
 
-* No layer range was given to the clock nets. The upper nets moved from
-  Metal5 to Metal3, which has the highest capacitance per micron in the
-  flow's model (0.210 fF/um against 0.173 on Metal4); a range on Metal4 and
-  Metal5 was not tried.
+* No layer range was given to the clock nets in c13. It was tried later
+  at global route on a copy of c13's tree (section 8) and gained 0.04
+  points, so it was not taken into the flow.
 * The gain of the spacing rule alone was not measured by a run without
   it; the run's figures change the RTL and the rule together (section 5.2
   gives how the extraction credits the rule).
@@ -425,3 +424,39 @@ and cut the padding's power on the estimate from 0.086 to 0.035 mW, about
 0.2 points of the one-start ratio. It was not routed, and delay cells in a
 clock path still need the clock-pin slew, hold and sign-off's clock checks
 on a routed layout, so it is left for a later release.
+
+8. Clock layer range at global route
+====================================
+
+OpenROAD has no layer range for a single net, but the global router applies
+the block's clock layer range (``set_routing_layers -clock``) only to the
+clock nets it counts as non-leaf, and on c13's tree those are exactly the
+689 upper nets of ``make clock-wire``. The trial set Metal4 to Metal5 for
+them in a pre-global-route hook and ran the global-route stage on a copy of
+c13's tree. The baseline, the same stage unchanged, matched c13's own
+global route in wire length and slack. The figures below are the global
+router's wire, the flow's estimate from it (``flow/layer_rc.tcl``) and the
+power script with that estimate, at the typical corner.
+
+.. table:: Upper clock nets on Metal4 and Metal5, global route of c13's tree
+
+   ==========================================  ==========  ==========
+   Figure                                      Baseline    Metal4-5
+   ==========================================  ==========  ==========
+   Overflow                                    0           0
+   Upper wire on Metal2 and Metal3 (mm)        90.4        0
+   Upper wire on Metal4 and Metal5 (mm)        5.9         95.4
+   Upper-net wire capacitance (pF)             16.81       15.90
+   Setup, slow (ns)                            +0.323      +0.329
+   Hold, fast (ns)                             +0.100      +0.102
+   Full load (mW)                              13.704      13.658
+   One start (mW)                              8.789       8.754
+   One start / full load                       64.13%      64.10%
+   ==========================================  ==========  ==========
+
+The range moved the upper wire as intended, without overflow or detour,
+but its capacitance fell by only 5%, because the flow's model puts Metal3
+less than 10% above Metal4 and Metal5 once the spacing rule applies. The
+one-start run fell by 0.034 mW, under the 0.05 mW that would have justified
+a routed trial. It was not routed or extracted, and the via stacks that
+the range adds on every upper net were not looked at in detailed routing.
