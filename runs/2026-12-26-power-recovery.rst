@@ -455,8 +455,9 @@ power script with that estimate, at the typical corner.
    ==========================================  ==========  ==========
 
 The range moved the upper wire as intended, without overflow or detour,
-but its capacitance fell by only 5%, because the flow's model puts Metal3
-less than 10% above Metal4 and Metal5 once the spacing rule applies. The
+but its capacitance fell by only 5%. Two thirds of it went to Metal5,
+which the flow's model puts only 8% below Metal3 (0.194 against 0.210
+fF/um), and a third to Metal4 (0.173 fF/um). The
 one-start run fell by 0.034 mW, under the 0.05 mW that would have justified
 a routed trial. It was not routed or extracted, and the via stacks that
 the range adds on every upper net were not looked at in detailed routing.
