@@ -5,6 +5,11 @@
 include = "signoff/rcb.limits.toml"
 design  = "design.json"
 
+# DRC took 134 minutes in run c14, and in a trial beside other runs it did
+# not end within the default limit of 180 minutes, so every time-out is
+# taken four times.
+patience = 4
+
 [vars]
 stage = "6_final"
 
