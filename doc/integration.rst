@@ -15,18 +15,18 @@ one supply pair (``VDD``, ``VSS``), two clocks that are asynchronous to each
 other, and a functional and a scan shift mode. Signals are routed on Metal1
 to Metal5 and TopMetal1, and TopMetal2 is left to the chip.
 
-Every figure that was measured on a layout comes from run c12, a
-``make signoff`` of a clean checkout of commit 1ce5abd, and each table of
+Every figure that was measured on a layout comes from run c14, a
+``make signoff`` of a clean checkout of commit e535f25, and each table of
 such figures names its run. The outline of that layout is given below.
 
-.. table:: Outline, run c12
+.. table:: Outline, run c14
 
    ===========  ==========================  =====
    Item         Value                       Run
    ===========  ==========================  =====
-   Die          1,887.20 x 1,263.62 um      c12
-   Core         1,867.20 x 1,243.62 um      c12
-   Margin       10 um on each side          c12
+   Die          1,887.20 x 1,263.62 um      c14
+   Core         1,867.20 x 1,243.62 um      c14
+   Margin       10 um on each side          c14
    ===========  ==========================  =====
 
 1. Delivery
@@ -150,25 +150,25 @@ The chip must allow for the points below, which the models do not carry.
 
 The ports, their directions and their functions are listed in section 1 of
 the Cullera-RCB Ports and Registers document. Each interface has its own
-edge, and the signal pins of run c12 lie on the edges as given below. The
+edge, and the signal pins of run c14 lie on the edges as given below. The
 span runs between the centres of the outermost pins of a group, along the
 edge (y on the west and east edges, x on the south edge, from the lower
 left corner of the die).
 
-.. table:: Signal pins by group, final layout of run c12
+.. table:: Signal pins by group, final layout of run c14
 
    ===================  =====  =====  ======  ===========  ====================  =====
    Group                Pins   Edge   Layer   Pin (um)     Span (um)             Run
    ===================  =====  =====  ======  ===========  ====================  =====
-   ``re_*``             20     West   Metal3  0.72 x 0.20  458.22 to 495.18      c12
-   ``cmb_*``            36     East   Metal3  0.72 x 0.20  603.54 to 690.06      c12
-   ``reg_*`` inputs     42     South  Metal2  0.20 x 0.72  947.04 to 1,003.68    c12
-   ``clk``              1      South  Metal2  0.20 x 0.72  1,007.52              c12
-   ``reg_clk``          1      South  Metal2  0.20 x 0.72  1,006.56              c12
-   ``rst_n``            1      South  Metal2  0.20 x 0.72  1,004.64              c12
-   ``reg_rst_n``        1      South  Metal2  0.20 x 0.72  1,005.60              c12
-   ``reg_*`` outputs    34     South  Metal2  0.20 x 0.72  1,020.00 to 1,076.64  c12
-   ``scan_*``           18     South  Metal2  0.20 x 0.72  79.20 to 132.00       c12
+   ``re_*``             20     West   Metal3  0.72 x 0.20  436.38 to 495.18      c14
+   ``cmb_*``            36     East   Metal3  0.72 x 0.20  578.34 to 690.06      c14
+   ``reg_*`` inputs     42     South  Metal2  0.20 x 0.72  947.04 to 1,003.68    c14
+   ``clk``              1      South  Metal2  0.20 x 0.72  1,007.52              c14
+   ``reg_clk``          1      South  Metal2  0.20 x 0.72  1,006.56              c14
+   ``rst_n``            1      South  Metal2  0.20 x 0.72  1,004.64              c14
+   ``reg_rst_n``        1      South  Metal2  0.20 x 0.72  1,005.60              c14
+   ``reg_*`` outputs    34     South  Metal2  0.20 x 0.72  1,020.00 to 1,076.64  c14
+   ``scan_*``           18     South  Metal2  0.20 x 0.72  104.16 to 132.00      c14
    ===================  =====  =====  ======  ===========  ====================  =====
 
 Each signal pin is a rectangle that touches the die edge. The register
@@ -206,16 +206,16 @@ given in the table.
    ==========  ==========  ==========  ============  ==========================================
 
 The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are both tied to ``VDD`` inside
-the block, and ``VSS!`` to ``VSS``. The supply pins of run c12 are placed as
+the block, and ``VSS!`` to ``VSS``. The supply pins of run c14 are placed as
 given below. Each x is the left edge of a strap.
 
-.. table:: TopMetal1 supply pins, final layout of run c12
+.. table:: TopMetal1 supply pins, final layout of run c14
 
    =====  =======  ===========  ==========  ===========  ===================  =====
    Net    Straps   First x      Last x      Pitch (um)   Common y extent      Run
    =====  =======  ===========  ==========  ===========  ===================  =====
-   VDD    25       60.38        1,874.78    75.6         11.12 to 1,251.40    c12
-   VSS    25       22.58        1,836.98    75.6         10.71 to 1,251.40    c12
+   VDD    25       60.38        1,874.78    75.6         11.12 to 1,251.40    c14
+   VSS    25       22.58        1,836.98    75.6         11.12 to 1,251.40    c14
    =====  =======  ===========  ==========  ===========  ===================  =====
 
 The chip feeds the block from horizontal TopMetal2 straps, through TopVia2
@@ -237,24 +237,24 @@ figures below are the drop inside the block alone. The drop along the
 TopMetal1 straps between the chip's crossings, in TopVia2 and in the chip's
 own grid is not in them and must come out of the chip's share of the 3%.
 
-.. table:: Static IR drop of the block, sign-off check ir, run c12
+.. table:: Static IR drop of the block, sign-off check ir, run c14
 
    =====  ==================  ==========  ===========  ============  ======================  =====
    Rail   Worst drop (mV)     Of 1.2 V    Limit        Average (mV)  Worst place (um)        Run
    =====  ==================  ==========  ===========  ============  ======================  =====
-   VDD    0.553               0.046%      3%           0.080         768.92, 665.73          c12
-   VSS    1.683               0.140%      3%           0.084         59.72, 502.53           c12
+   VDD    0.431               0.036%      3%           0.079         848.60, 998.37          c14
+   VSS    1.899               0.158%      3%           0.083         24.20, 502.53           c14
    =====  ==================  ==========  ===========  ============  ======================  =====
 
 The power behind these figures is given below.
 
-.. table:: Power of the IR analysis, sign-off check power, run c12
+.. table:: Power of the IR analysis, sign-off check power, run c14
 
    ==================================  ==========  =====
    Figure                              Value       Run
    ==================================  ==========  =====
-   Total power, workload run, typical  26.4 mW     c12
-   Of which SRAM macros (estimate)     13.6 mW     c12
+   Total power, workload run, typical  26.0 mW     c14
+   Of which SRAM macros (estimate)     13.6 mW     c14
    ==================================  ==========  =====
 
 5. Clocks
@@ -281,17 +281,17 @@ at most 8 at every level. ``reg_clk`` drives a small tree at the south
 window. The insertion delay is the mean clock arrival at the register
 clock pins, midway between early and late, with clock gates and macros
 left out. The port budgets of section 6 count from it, and the chip
-balances its own tree against it. The figures of run c12 are given below.
+balances its own tree against it. The figures of run c14 are given below.
 
-.. table:: Clock trees in the functional mode, make clock-report, run c12
+.. table:: Clock trees in the functional mode, make clock-report, run c14
 
    ======  =========  =========  ==============  ==============  ==============  ===========  =====
    Corner  Clock      Registers  Smallest (ns)   Insertion (ns)  Largest (ns)    Spread (ns)  Run
    ======  =========  =========  ==============  ==============  ==============  ===========  =====
-   slow    clk        4,262      1.028           2.360           3.070           2.041        c12
-   slow    reg_clk    76         0.434           0.763           0.819           0.386        c12
-   fast    clk        4,262      0.420           0.927           1.198           0.777        c12
-   fast    reg_clk    76         0.180           0.316           0.339           0.159        c12
+   slow    clk        4,262      0.624           2.511           3.114           2.490        c14
+   slow    reg_clk    76         0.446           0.798           0.876           0.431        c14
+   fast    clk        4,262      0.248           0.981           1.216           0.968        c14
+   fast    reg_clk    76         0.186           0.329           0.358           0.173        c14
    ======  =========  =========  ==============  ==============  ==============  ===========  =====
 
 5.2 SRAM clocks
@@ -305,19 +305,19 @@ buffer beside its pins, fed from the trunk net whose arrival lies ahead of
 the registers' mean arrival by at least the required lead. The lead lies
 inside the block and the timing models already contain it, so the chip
 does nothing for it. The lead is the clk insertion delay less the latency
-at the macro's clock pin, and the figures of run c12 are given below.
+at the macro's clock pin, and the figures of run c14 are given below.
 
-.. table:: SRAM clock lead, make clock-report, run c12
+.. table:: SRAM clock lead, make clock-report, run c14
 
    ==========================================  ==========  =========  ==========  =========  =====
    Macro clock pin                             Slow (ns)   Slow lead  Fast (ns)   Fast lead  Run
    ==========================================  ==========  =========  ==========  =========  =====
    Required lead                                           0.80                   0.35
-   ``g_bin[0].u_bin/u_bank/u_macro/A_CLK``     1.150       1.210      0.448       0.479      c12
-   ``g_bin[1].u_bin/u_bank/u_macro/A_CLK``     1.082       1.277      0.431       0.496      c12
-   ``g_bin[2].u_bin/u_bank/u_macro/A_CLK``     1.148       1.212      0.446       0.481      c12
-   ``u_buffer/u_sram/A_CLK``                   1.150       1.209      0.449       0.478      c12
-   ``u_buffer/u_sram/B_CLK``                   1.150       1.209      0.449       0.478      c12
+   ``g_bin[0].u_bin/u_bank/u_macro/A_CLK``     1.151       1.360      0.453       0.529      c14
+   ``g_bin[1].u_bin/u_bank/u_macro/A_CLK``     1.311       1.200      0.496       0.485      c14
+   ``g_bin[2].u_bin/u_bank/u_macro/A_CLK``     1.194       1.317      0.470       0.512      c14
+   ``u_buffer/u_sram/A_CLK``                   1.196       1.315      0.470       0.512      c14
+   ``u_buffer/u_sram/B_CLK``                   1.196       1.315      0.470       0.512      c14
    ==========================================  ==========  =========  ==========  =========  =====
 
 The slow and fast columns give the latency at the macro's clock pin. The
@@ -362,25 +362,25 @@ its sign-off covered.
 
 At the chip the budgets are met against the clock edge at the block's
 clock pin, which reaches the registers one insertion delay later. For run
-c12 the functional budgets translate as given below. An input must arrive
+c14 the functional budgets translate as given below. An input must arrive
 no later than the figure given and must not change earlier than the
 insertion delay of its clock. An output is valid at the pin no later than
 the figure given, after the clock edge that launched it, and the chip must
 capture it by the next edge at the block's registers.
 
-.. table:: Functional budgets against the edge at the clock pin, run c12
+.. table:: Functional budgets against the edge at the clock pin, run c14
 
    ===========================================  ==========  ==========  =====
    Figure (ns after the edge at the clock pin)  Slow        Fast        Run
    ===========================================  ==========  ==========  =====
-   ``re_*`` inputs, latest arrival              5.860       4.427       c12
-   ``cmb_ready``, latest arrival                6.660       5.227       c12
-   ``reg_*`` inputs, latest arrival             9.763       9.316       c12
-   ``clk`` inputs, earliest change              2.360       0.927       c12
-   ``reg_clk`` inputs, earliest change          0.763       0.316       c12
-   ``re_ready``, valid by                       7.555       6.122       c12
-   ``cmb_*`` outputs, valid by                  6.755       5.322       c12
-   ``reg_*`` outputs, valid by                  11.763      11.316      c12
+   ``re_*`` inputs, latest arrival              6.011       4.481       c14
+   ``cmb_ready``, latest arrival                6.811       5.281       c14
+   ``reg_*`` inputs, latest arrival             9.798       9.329       c14
+   ``clk`` inputs, earliest change              2.511       0.981       c14
+   ``reg_clk`` inputs, earliest change          0.798       0.329       c14
+   ``re_ready``, valid by                       7.706       6.176       c14
+   ``cmb_*`` outputs, valid by                  6.906       5.376       c14
+   ``reg_*`` outputs, valid by                  11.798      11.329      c14
    ===========================================  ==========  ==========  =====
 
 An input figure is the budget plus the insertion delay of section 5.1. An
@@ -452,16 +452,16 @@ is the test enable of every clock gate and selects the scan input of every
 flop. In the shift mode both clocks must come from one tester source at one
 phase, because one chain passes from ``clk`` flops to ``reg_clk`` flops.
 Every data port then has a 10 ns budget against its clock. The chains of
-run c12 are given below.
+run c14 are given below.
 
-.. table:: Scan chains, final layout of run c12
+.. table:: Scan chains, final layout of run c14
 
    ======  =====================================================  ======  =====
    Chain   Contents, from ``scan_in`` to ``scan_out``             Flops   Run
    ======  =====================================================  ======  =====
-   0       ``clk`` flops                                          543     c12
-   1 to 6  ``clk`` flops                                          542     c12
-   7       466 ``clk`` flops, lockup latch, 76 ``reg_clk`` flops  542     c12
+   0       ``clk`` flops                                          543     c14
+   1 to 6  ``clk`` flops                                          542     c14
+   7       466 ``clk`` flops, lockup latch, 76 ``reg_clk`` flops  542     c14
    ======  =====================================================  ======  =====
 
 The lockup latch is an ``sg13g2_dllrq_1`` clocked by ``clk`` and open while
@@ -470,14 +470,14 @@ the last ``clk`` flop launched half a shift period earlier. ``scan_out[7]``
 changes on ``reg_clk`` and the other scan outputs on ``clk``. The shift
 simulation of every chain through the final netlist is given below.
 
-.. table:: Shift simulation, make scan-sim, run c12
+.. table:: Shift simulation, make scan-sim, run c14
 
    ==============================  ===================  =====
    Figure                          Value                Run
    ==============================  ===================  =====
-   Chains found and in order       8 of 8               c12
-   Shift cycles                    1,182                c12
-   Verdict                         SCAN SIM PASS        c12
+   Chains found and in order       8 of 8               c14
+   Shift cycles                    1,182                c14
+   Verdict                         SCAN SIM PASS        c14
    ==============================  ===================  =====
 
 9. Keep-outs and power
@@ -489,17 +489,17 @@ simulation of every chain through the final netlist is given below.
 The keep-outs and rules that the chip must observe over the block are
 given below.
 
-.. table:: Keep-outs and rules over the block, run c12
+.. table:: Keep-outs and rules over the block, run c14
 
    ======================  ===========================================================  =====
    Layer                   Rule                                                         Run
    ======================  ===========================================================  =====
-   Metal1 to TopMetal1     Obstructed in the abstract over the full width from          c12
+   Metal1 to TopMetal1     Obstructed in the abstract over the full width from          c14
                            y = 0 to 1,251.81 um. The chip routes none of these
                            layers there
-   Metal1 to TopMetal1     The strip from y = 1,251.81 um to the north edge at          c12
+   Metal1 to TopMetal1     The strip from y = 1,251.81 um to the north edge at          c14
                            1,263.62 um holds no shape of the block
-   TopMetal2               Free to the chip over the whole outline, since the block     c12
+   TopMetal2               Free to the chip over the whole outline, since the block     c14
                            holds no TopMetal2 or TopVia2 shape (``make gds-layers``)
    TopMetal2               5 um between lines wider than 5 um that run side by side
                            for more than 50 um (TM2.bR)
@@ -518,15 +518,15 @@ REs, and the one-start run has one start candidate open. The standard
 cells and the SRAM macros are reported apart. The SRAM figures rest on the
 typical Liberty model of the macros alone and are estimates.
 
-.. table:: Power at the typical corner, make power-final, run c12
+.. table:: Power at the typical corner, make power-final, run c14
 
    ==========  ==============  ============  ============  ========  =================  =====
    Test        Standard cells  Of workload   Limit         Clock     SRAM macros        Run
                (mW)                                        (mW)      (mW, estimate)
    ==========  ==============  ============  ============  ========  =================  =====
-   workload    12.676          100%                        3.201     13.553             c12
-   idle        1.563           12.3%         15%, met      0.979     0.098              c12
-   onestart    8.301           65.5%         65%, missed   2.334     12.002             c12
+   workload    12.322          100%                        2.996     13.553             c14
+   idle        0.751           6.1%          15%, met      0.621     0.098              c14
+   onestart    7.881           64.0%         65%, met      2.107     12.002             c14
    ==========  ==============  ============  ============  ========  =================  =====
 
 The limits are those of the specification, on the standard-cell power
@@ -534,12 +534,12 @@ alone. The clock column is the clock network (tree cells and clock gates),
 which is part of the standard-cell power. Further figures of the same
 report are given below.
 
-.. table:: Clock gating and trunk power, make power-final, run c12
+.. table:: Clock gating and trunk power, make power-final, run c14
 
    ======================================  =======================  =====
    Figure                                  Value                    Run
    ======================================  =======================  =====
-   Flops behind clock gates                4,266 of 4,337 (98.4%)   c12
-   Clock trunk above the gates, each run   0.676 mW                 c12
-   Idle operands that toggle               none in the three runs   c12
+   Flops behind clock gates                4,318 of 4,337 (99.6%)   c14
+   Clock trunk above the gates, each run   0.477 mW                 c14
+   Idle operands that toggle               none in the three runs   c14
    ======================================  =======================  =====

@@ -164,20 +164,20 @@ The outputs are checked as listed below.
 4.3 Results
 -----------
 
-The results below are those of the final netlist of run c13 (commit ca3ce56),
+The results below are those of the final netlist of run c14 (commit e535f25),
 with the clock tree, hold buffers, antenna diodes and the scan_out port
 buffers. The placed netlist of
 an earlier commit failed the reset check because every chain ended on a
 flop without a reset and drove scan_out straight. The stitching now gates
 each scan_out with ``scan_mode``, as the RTL's tie does.
 
-.. table:: Gate-level results, final netlist of run c13
+.. table:: Gate-level results, final netlist of run c14
 
    ==============  ======  ==================================================================
    Target          Result  Finding
    ==============  ======  ==================================================================
    scan-sim        PASS    Chain 0 of 543 flops and chains 1 to 7 of 542, all in order,
-                           1,182 shift cycles in 82 s
+                           1,182 shift cycles in 76 s
    xcheck          PASS    169 checks of 14 control outputs known after reset, in 17 s
    xcheck-rtl      PASS    The RTL ties scan_out low
    ==============  ======  ==================================================================
@@ -190,9 +190,9 @@ file with two neighbours swapped. The reset check on a copy of the RTL in
 which ``re_ready`` resets to X reported ``re_ready`` unknown in every check.
 
 Sign-off's own gate-level runs (check ``gatesim``) passed all twelve bench
-runs on the synthesized and the final netlist of run c13, each from four
-initial states. The figures of run c12 (commit 1ce5abd), the layout of
-release 1.0, were the same apart from the run times (72 s and 12 s).
+runs on the synthesized and the final netlist of run c14, the layout of
+release 1.1, each from four initial states, as for run c12 (commit
+1ce5abd), the layout of release 1.0.
 
 5. Coverage
 ===========
@@ -250,7 +250,9 @@ holds bit 10 of the subframe count at 0.
    ==========  =====  ========  ========  ========
 
 Run c12 (commit 1ce5abd) holds the shared bank sequencer and run c13
-(commit ca3ce56) the flag groups and the intake gates. The draw is made
+(commit ca3ce56) the flag groups and the intake gates. Run c14 (commit
+e535f25, release 1.1) has the RTL of c13 and read the same coverage and
+the same mutant counts. The draw is made
 anew from the changed RTL, so its mutants differ from run to run.
 
 The gate-window checks of section 6.1 do not take part in the draw. The

@@ -343,11 +343,69 @@ v2 passed 19 of 19, 39 of 39 and 16 of 16 items, with setup +0.593 ns and
 hold +0.099 ns. v2 is no closing run: its flow up to the route is c13's,
 and the rest of sign-off was not run on it.
 
-6. Not done and noticed
+6. Closing run c14
+==================
+
+Run c14 is ``make signoff`` from a clean clone of commit e535f25 beside the
+locked limits, with HOME unset and ``SIGNOFF_RECORD=1``. It holds the RTL
+and flow of c13 and the ECO capacitance round of section 5.4. Its route
+matched c13's (global route 0 overflow and 3,091,543 um, detailed route 0
+violations after two antenna rounds) and took 5,535 s, the ECO 2,545 s and
+the final stage 284 s. Its final netlist and DEF equal those of trial v2.
+
+.. table:: ECO of c14
+
+   ==========================================  =================================
+   Figure                                      c14
+   ==========================================  =================================
+   ECO, before (extraction x 1.12 / x 0.88)    setup +0.600 ns, hold -0.003 ns
+   Buffers sized from 10% below their limit    ``place13051``, ``output4521``
+                                               (sg13g2_buf_4), ``u_buffer/
+                                               place13215`` (sg13g2_buf_8)
+   ECO                                         23 hold delay cells, 1 SRAM
+                                               slew buffer
+   Post-route round                            ``input4499`` sized to
+                                               sg13g2_buf_4, 2 nets routed again
+   ECO, after                                  setup +0.593 ns, hold +0.099 ns
+   ==========================================  =================================
+
+Sign-off read: SIGNOFF PASS, 29 checks passed, and frozen, rebuilt,
+levels, faults and record not applicable. Electrical passed 19 of 19 items, setup
++0.593 ns (slow, func), hold +0.099 ns (fast), clocks 16 of 16, IR drop VSS
+1.90 mV (0.16%) and VDD 0.43 mV (0.04%), LVS 11 of 11 items, routing 6 of 6,
+antenna 1 of 1, DRC with the kit's 862 rules 0 violations (8,017 s), goals 2 of 2, lock 3 of 3. The
+run wrote its figures to ``runs/signoff.csv``, which is committed as the
+record of release 1.1. ``signoff run signoff/rcb.toml --release`` on the
+run's build gave SIGNOFF PASS, 30 checks passed with the record (16 of
+16 items), its DRC with the kit's 590 release rules (0 violations, 1,131
+s).
+
+Every own step passed beside sign-off: scan-sim, xcheck, xcheck-rtl,
+floorplan-scan, gds-layers, clock-report, power-final, clock-wire,
+layout-image and handoff (25 of 25 delivery checks). The power figures of
+c14 equal c13's within 1 uW in each part (section 5.1), since the ECO
+changed four buffers and the clock is untouched.
+
+.. table:: Power of c14, make power-final, typical corner (mW)
+
+   ========  ======  ======  =====
+   Run       Total   Clock   Ratio
+   ========  ======  ======  =====
+   Full      12.322  2.996   100%
+   Idle      0.751   0.621   6.1%
+   One       7.881   2.107   64.0%
+   ========  ======  ======  =====
+
+4,318 of 4,337 flops (99.6%) are behind clock gates, and no idle operand
+toggles in the three runs. The clock wire of c14 is that of c13 (section
+5.2): 79.1 mm and 9.32 pF above the leaves, 100.1 mm and 20.26 pF at the
+leaves.
+
+7. Not done and noticed
 =======================
 
 * No layer range was given to the clock nets in c13. It was tried later
-  at global route on a copy of c13's tree (section 8) and gained 0.04
+  at global route on a copy of c13's tree (section 9) and gained 0.04
   points, so it was not taken into the flow.
 * The gain of the spacing rule alone was not measured by a run without
   it; the run's figures change the RTL and the rule together (section 5.2
@@ -355,7 +413,7 @@ and the rest of sign-off was not run on it.
 * The early port registers took 51 padding buffers after the tree, in 20
   rounds, the loop's limit, against 32 in b0, and the mean clk arrival on
   the estimate rose from 2.715 ns (b0) to 2.964 ns in c13 (2.709 ns in t1).
-  A later study of the tree databases of b0, t1, t2 and c13 (section 7)
+  A later study of the tree databases of b0, t1, t2 and c13 (section 8)
   found the causes, and the padding was left as it is for this release.
 * The post-tree hold repair of t1 stopped at -0.151 ns on
   ``u_screen/threshold_c[17]`` (RSZ-0064), a path from a register-file
@@ -368,7 +426,7 @@ and the rest of sign-off was not run on it.
 * Sign-off's routing check notes that nets with a non-default rule were
   held to the LEF's spacing, not to that rule's.
 
-7. Port-register padding
+8. Port-register padding
 ========================
 
 The study read the four trees after the post-tree script, and the same
@@ -425,7 +483,7 @@ and cut the padding's power on the estimate from 0.086 to 0.035 mW, about
 clock path still need the clock-pin slew, hold and sign-off's clock checks
 on a routed layout, so it is left for a later release.
 
-8. Clock layer range at global route
+9. Clock layer range at global route
 ====================================
 
 OpenROAD has no layer range for a single net, but the global router applies

@@ -64,6 +64,10 @@ the flow's design area (cells and macros).
    3      ca3ce56 1,867 x 1,244        global route  +0.32     0        +0.10 (b)  0         n/a    1,254,960    2026-12-26-power-recovery
    3      ca3ce56 1,867 x 1,244        route         n/r       n/r      n/r        n/a       0      1,255,390    2026-12-26-power-recovery
    3      ca3ce56 1,867 x 1,244        sign-off (f)  +0.59     0        +0.099     n/a       0      1,255,820    2026-12-26-power-recovery
+   3      e535f25 1,867 x 1,244        global route  +0.32     0        +0.10 (b)  0         n/a    1,254,960    2026-12-26-power-recovery
+   3      e535f25 1,867 x 1,244        route         n/r       n/r      n/r        n/a       0      1,255,390    2026-12-26-power-recovery
+   3      e535f25 1,867 x 1,244        sign-off      +0.59     0        +0.099     n/a       0      1,255,842    2026-12-26-power-recovery
+   3      e535f25 1,867 x 1,244        release       +0.59     0        +0.099     n/a       0      1,255,842    2026-12-26-power-recovery
    =====  ======= ===================  ============  ========  =======  =========  ========  =====  ===========  ===========================
 
 n/a: the stage has no such figure. n/r: not read from this run's reports.
@@ -88,7 +92,8 @@ is that of the cells and macros in the database.
 1.0 and t1 an earlier working tree of the flag-group change, each run to
 the clock tree on the flow of 04571c3, and t2 is a clone of ca3ce56 run to
 the clock tree. (f)
-failed the electrical check on one buffer's load (run c13).
+failed the electrical check on one buffer's load (run c13). The rows of
+e535f25 are run c14, release 1.1; its route is that of c13.
 
 The BINS = 3 runs on the 1,851 x 1,234 um core were synthesized from the
 working tree of commit 40b7308 while the DETECT best-bin write of cdda4ec was

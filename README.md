@@ -12,9 +12,9 @@ the best bin of each completed hypothesis to the demodulator. A 512x16
 two-port SRAM holds the previous subframe. The specification is
 `doc/spec.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Final layout of run c13, cells coloured by unit](doc/images/rcb_routed.png)
+![Final layout of run c14, cells coloured by unit](doc/images/rcb_routed.png)
 
-The picture shows the final layout of run c13 (commit ca3ce56) without
+The picture shows the final layout of run c14 (commit e535f25) without
 fill, drawn by `make layout-image`: banks 0 and 1 along the north edge, bank
 2 on the south edge, the RE buffer at the west end of the channel, each
 bin's lanes, phasor and bank port in one colour family, and the shared units
@@ -22,53 +22,38 @@ in their own colours. `doc/images/rcb_clock_tree.png` shows its clock tree.
 
 ## Status
 
-**Not signed off. The released design is release 1.0; release 1.1 is not
-named.**
+**Signed off: release 1.1, commit e535f25.**
 
-- Release 1.0: commit 04571c3, figures from run c12 at commit 1ce5abd.
-  SIGNOFF PASS in both modes and `--release` PASS; one-start power 65.5% of
-  full load against 65%, missed.
-- Run c13: `make signoff` from a clean clone of commit ca3ce56 beside the
-  locked limits, with HOME unset and `SIGNOFF_RECORD=1`. The one-start
-  power target is **met** on its final layout: **64.0%** of full load
-  (7.880 of 12.321 mW, `make power-final`), idle 6.1%, 99.6% of flops
-  behind clock gates. Every own step passed, the delivery with 25 of 25
-  checks. Sign-off gave **SIGNOFF FAIL** on one item of one check:
-  `electrical`, where the output of the repair buffer `place13051`
-  (sg13g2_buf_1) carries 307.2 fF against its 300 fF at the slow corner, in
-  both modes. The other 28 checks passed, lock and goals among them
-  (judged beside the locked limits), DRC with the kit's 862 rules and LVS
-  clean, setup +0.593 ns and hold +0.099 ns; frozen, rebuilt, levels,
-  faults and record were not applicable. The run wrote its figures to its
-  own `runs/signoff.csv`; the committed one stays that of run c12, the
-  record of release 1.0.
-- The fix (`flow/eco.tcl`, commit dd719da): the ECO stage sizes up a
-  buffer from 10% below its capacitance limit, and after its own routing
-  and diodes extracts the patch again and sizes any buffer over its limit.
-  Run as the ECO stage on a copy of c13's routed database, followed by the
-  final stage (trial v2), it sized `place13051` and a port buffer before
-  the route and a second port buffer that the route took over its limit;
-  `signoff run --only electrical,slack,clocks` on the result passed (19 of
-  19, 39 of 39 and 16 of 16 items; setup +0.593 ns, hold +0.099 ns). A
-  clean closing run of that commit has not been made; it is the open step
-  to release 1.1.
+- Release 1.1: commit e535f25, run c14, `make signoff` from a clean clone
+  beside the locked limits, with HOME unset and `SIGNOFF_RECORD=1`.
+  Sign-off gave **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults
+  and record not applicable), every own step passed
+  (`build/signoff-steps/summary.txt`), the delivery passed 25 of 25
+  checks, and `signoff run signoff/rcb.toml --release` on the run's build
+  gave **SIGNOFF PASS** (30 checks passed, the record among them; its
+  DRC runs the kit's 590 release rules, the closing run all 862). `runs/signoff.csv` is c14's record. One-start
+  power 64.0% of full load, idle 6.1%, 99.6% of flops behind clock gates.
+- Release 1.0: commit 04571c3, figures from run c12 at commit 1ce5abd; one-start
+  power 65.5% of full load against 65%, missed.
 
-The fourth power attempt (`runs/2026-12-26-power-recovery.rst`) read c12's
-per-instance power and changed three things: 53 register-file and
-sequencer flags that ran on the free clock are gated by change (three gates
-whose enable is the flags' next value XOR their present value), the intake
-takes its RE value and flags only with a valid RE and its index and frame
-registers only when an RE is taken, and the clock nets above the leaves
-have twice the minimum spacing. It also found why the estimate at the clock
-tree read a point low: the power script gave the nets of the ideal clocks
-no wire. The spaced clock nets read no coupling
-capacitance in the extraction, because the kit's extraction rules tabulate
-coupling only at minimum spacing and count farther neighbours as fringe to
-ground; their total capacitance is the rules' figure (run record, section
-5.2).
+Commits after e535f25 change documents, run records, the sign-off record
+(`runs/signoff.csv`) and the sign-off time-out only.
+
+Release 1.1 is the fourth power attempt on release 1.0
+(`runs/2026-12-26-power-recovery.rst`). It gates 53 register-file and
+sequencer flags that ran on the free clock by change (three gates whose
+enable is the flags' next value XOR their present value), lets the intake
+take its RE value and flags only with a valid RE and move its index and
+frame registers only when an RE is taken, gives the clock nets above the
+leaves twice the minimum spacing, and sizes up any buffer that comes within
+10% of its capacitance limit in the ECO, before and after the ECO's own
+routing. The spaced clock nets read no coupling capacitance in the
+extraction, because the kit's extraction rules tabulate coupling only at
+minimum spacing and count farther neighbours as fringe to ground; their
+total capacitance is the rules' figure (run record, section 5.2).
 
 The table gives the targets of the specification against the measured
-figures. All come from run c13 at commit ca3ce56 unless a row says
+figures. All come from run c14 at commit e535f25 unless a row says
 otherwise.
 
 | Target | Specification | Measured | Source |
@@ -80,13 +65,13 @@ otherwise.
 | Outline | die 1,887.20 x 1,263.62 um (goal 2,384,704 um2) | die 1,887.20 x 1,263.62 um (2,384,704 um2); 54.3% of the core | sign-off `goals`, `make clock-report` |
 | Setup, clk, slow corner, func | met | +0.593 ns | sign-off `slack` |
 | Hold, every corner and mode | met | +0.099 ns (fast corner) | sign-off `slack` |
-| Slew, capacitance, fanout, port buffers | within limits | **1 pin over**: `place13051/X` 307.2 fF against 300 fF (slow, both modes); fixed by the ECO of dd719da on c13's database in trial v2 | sign-off `electrical` |
+| Slew, capacitance, fanout, port buffers | within limits | 19 of 19 items pass | sign-off `electrical` |
 | Port registers' clock arrival | within 0.5 ns of the mean | passed | sign-off `clocks` |
 | Clock-pin slew | at most 150 ps at the typical corner | passed; 216 ps at most at the slow corner, 81 ps fast | sign-off `clocks`, `make clock-report` |
 | SRAMs clocked early | at least 0.80 ns slow, 0.35 ns fast | 1.200 ns slow, 0.485 ns fast (smallest) | `make clock-report` |
-| clk insertion delay and spread | recorded | 2.511 ns, spread 2.490 ns (slow); 0.982 ns, 0.968 ns (fast) | `make clock-report` |
-| Idle power | at most 15% of full load | 6.1% (0.751 of 12.321 mW) | `make power-final`, typical |
-| One-start power | at most 65% of full load | **64.0%** (7.880 mW), met; 65.5% in release 1.0 | `make power-final`, typical |
+| clk insertion delay and spread | recorded | 2.511 ns, spread 2.490 ns (slow); 0.981 ns, 0.968 ns (fast) | `make clock-report` |
+| Idle power | at most 15% of full load | 6.1% (0.751 of 12.322 mW) | `make power-final`, typical |
+| One-start power | at most 65% of full load | **64.0%** (7.881 mW); 65.5% in release 1.0 | `make power-final`, typical |
 | Flops behind clock gates | at least 90% | 99.6% (4,318 of 4,337) | `make power-final` |
 | Idle operands | none toggling | none in the three runs | `make power-final` |
 | IR drop | at most 3% | VSS 0.16% (1.90 mV), VDD 0.04% (0.43 mV) | sign-off `ir` |
@@ -99,19 +84,16 @@ otherwise.
 | No TopMetal2 shape | none | none | `make gds-layers`, sign-off `routing` |
 | Delivery | builds and passes its checks | 25 of 25 delivery checks pass | `make handoff` |
 
-Closed: the RTL freeze and the outline goal, the one-start and idle power
-ratios and the gated-flop share on c13's final layout, timing at every
-corner in both modes, the SRAMs clocked early, routing, antennas, DRC, LVS, GDS
-without TopMetal2, the scan chains and their shift simulation, the
-four-state reset checks, coverage and mutants in CI, the ECO stage on a
-routed database, and the delivery with its checks.
+Closed: every target in the table, in both modes and at every corner, on
+the final layout of c14, with sign-off, the own steps, the delivery and the
+release run passing; the integration notes (`doc/integration.rst`) give the
+figures of c14.
 
-Open: sign-off of the current commit. c13 failed `electrical` on one
-buffer's load; the ECO margin that fixes it was shown on c13's database
-only, and a clean closing run with it, `--record` and the `--release` run
-on its build are still to be made before release 1.1 can be named. The
-integration notes (`doc/integration.rst`) describe release 1.0 (run c12)
-and stay so until then.
+Open: nothing of release 1.1. Two power ideas were measured and left for a
+later release (run record, sections 8 and 9): padding the early port
+registers with delay cells (30 cells in place of 51, about 0.2 points of
+the one-start ratio on the estimate, not routed) and a Metal4-Metal5 layer
+range for the upper clock nets (0.04 points at global route).
 
 ## Using the repository
 
