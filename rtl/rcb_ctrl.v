@@ -14,6 +14,7 @@ module rcb_ctrl (
     output reg  [15:0] subframe_count,
     output reg         search_end,
     output wire        pass_start,
+    output wire        intake_stop,
     output reg         first_subframe,
     input  wire        re_ready,
     input  wire        re_write,
@@ -167,6 +168,10 @@ module rcb_ctrl (
     assign busy       = (state != STATE_IDLE);
     assign streaming  = stream_pending | stream_active;
     assign pass_start = (state == STATE_PREPARE) & !search_stop;
+
+    // Once the search has ended, a STOP must not reach the intake, since the
+    // RE it holds belongs to the next search.
+    assign intake_stop = search_stop & (state != STATE_IDLE) & (state != STATE_ENDING);
 
     always @(*) begin
         case (state)

@@ -27,15 +27,11 @@ module rcb_regport (
     // Acknowledge and interrupt crossings
     // ------------------------------------------------------------------------
 
-    // The acknowledge synchronizer is cleared by the core reset, brought into
-    // reg_clk, so that an acknowledge in flight when rst_n falls never raises
-    // reg_ack. The request stays raised and the core performs it after its
-    // reset ends.
     wire ack_seen;
 
     rcb_sync u_ack_sync (
         .clk   (reg_clk),
-        .rst_n (ack_rst_n),
+        .rst_n (reg_rst_n),
         .d     (cross_ack),
         .q     (ack_seen)
     );
@@ -58,6 +54,11 @@ module rcb_regport (
     wire take   = request_q & !cross_req & !reg_ack & !ack_seen;
     wire answer = cross_req & ack_seen;
 
+    // The reg_clk copy of rst_n asserts at once and blocks reg_ack, whose
+    // flop alone samples it, so no request is acknowledged during rst_n. An
+    // answer it blocks still withdraws the request, which is then taken
+    // again from the held port once the acknowledge has fallen, and the core
+    // performs it after its reset.
     always @(posedge reg_clk or negedge reg_rst_n) begin
         if (!reg_rst_n) begin
             request_q <= 1'b0;
@@ -66,7 +67,7 @@ module rcb_regport (
         end else begin
             request_q <= reg_req;
             cross_req <= take | (cross_req & !ack_seen);
-            reg_ack   <= answer | (reg_ack & request_q);
+            reg_ack   <= (answer & ack_rst_n) | (reg_ack & request_q);
         end
     end
 

@@ -503,13 +503,22 @@ module rcb_screen (
     reg  [3:0]  detect_streamed;
     reg  [11:0] detect_bin;
     reg  [1:0]  queue_valid;
+    reg  [1:0]  queue_live;
     reg  [1:0]  queue_head;
     reg  [1:0]  queue_tail;
 
+    // Every field of a record changes at one edge, at step 9, once the
+    // last entry has been tested and the stream is chosen.
+    wire record_write = (step == 4'd9);
+
     // The best bin of a stream can arrive after the next update has chosen
-    // another stream, so the streamed entries wait in a queue of two.
-    wire queue_pop = best_bin_valid && queue_valid[0];
-    wire queue_push = (step == 4'd8) && stream_found;
+    // another stream, so the streamed entries wait in a queue of two. A
+    // queued bin whose entry has since taken a new record is dropped.
+    wire       queue_pop  = best_bin_valid && queue_valid[0];
+    wire       queue_push = record_write && stream_found;
+    wire [1:0] queue_stale = {2{record_write}} & {queue_valid[1] && passed_now[queue_tail],
+                                                  queue_valid[0] && passed_now[queue_head]};
+    wire [1:0] live_now    = queue_live & ~queue_stale;
 
     always @(posedge screen_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -517,6 +526,7 @@ module rcb_screen (
             detect_streamed <= 4'd0;
             detect_bin <= 12'd0;
             queue_valid <= 2'd0;
+            queue_live <= 2'd0;
             queue_head <= 2'd0;
             queue_tail <= 2'd0;
         end else if (search_start) begin
@@ -524,19 +534,19 @@ module rcb_screen (
             detect_streamed <= 4'd0;
             detect_bin <= 12'd0;
             queue_valid <= 2'd0;
+            queue_live <= 2'd0;
         end else begin
-            detect_valid <= detect_valid | detect_write;
-
             // Each record is written at a fixed index. A part-select indexed by
             // queue_head reads into Yosys as a shift below bit 0, which
             // two-state simulation of that netlist turns into zeros.
             for (k = 0; k < 4; k = k + 1) begin
-                if (queue_pop && (queue_head == k[1:0])) begin
+                if (queue_pop && queue_live[0] && (queue_head == k[1:0])) begin
                     detect_bin[3*k +: 3] <= best_bin;
                 end
             end
 
-            if (step == 4'd8) begin
+            if (record_write) begin
+                detect_valid <= detect_valid | passed_now;
                 for (k = 0; k < 4; k = k + 1) begin
                     if (passed_now[k]) begin
                         detect_streamed[k] <= stream_found && (stream_entry == k[1:0]);
@@ -549,20 +559,27 @@ module rcb_screen (
                 if (queue_valid[1]) begin
                     queue_head <= queue_tail;
                     queue_tail <= stream_entry;
+                    queue_live <= {1'b1, live_now[1]};
                 end else begin
                     queue_head <= stream_entry;
+                    queue_live <= 2'b01;
                 end
             end else if (queue_pop) begin
                 queue_head <= queue_tail;
                 queue_valid <= {1'b0, queue_valid[1]};
+                queue_live <= {1'b0, live_now[1]};
             end else if (queue_push) begin
                 if (queue_valid[0]) begin
                     queue_tail <= stream_entry;
                     queue_valid[1] <= 1'b1;
+                    queue_live <= {1'b1, live_now[0]};
                 end else begin
                     queue_head <= stream_entry;
                     queue_valid[0] <= 1'b1;
+                    queue_live <= 2'b01;
                 end
+            end else begin
+                queue_live <= live_now;
             end
         end
     end
@@ -570,12 +587,16 @@ module rcb_screen (
     generate
         for (e = 0; e < 4; e = e + 1) begin : g_detect
             wire        detect_clk;
+            wire        record_clk;
+            reg  [1:0]  tested_level;
+            reg  [23:0] tested_magnitude;
             reg  [15:0] pass_subframe;
             reg  [1:0]  pass_level;
             reg  [23:0] pass_magnitude;
             reg         pass_has_slot;
             reg         pass_slot;
 
+            // level and magnitude from the entry's test
             rcb_clock_gate u_detect_gate (
                 .clk         (screen_clk),
                 .enable      (detect_write[e]),
@@ -584,9 +605,22 @@ module rcb_screen (
             );
 
             always @(posedge detect_clk) begin
+                tested_level <= level_d;
+                tested_magnitude <= magnitude_d;
+            end
+
+            // record
+            rcb_clock_gate u_record_gate (
+                .clk         (screen_clk),
+                .enable      (record_write & passed_now[e]),
+                .test_enable (scan_en),
+                .gated_clk   (record_clk)
+            );
+
+            always @(posedge record_clk) begin
                 pass_subframe <= subframe_now;
-                pass_level <= level_d;
-                pass_magnitude <= magnitude_d;
+                pass_level <= tested_level;
+                pass_magnitude <= tested_magnitude;
                 pass_has_slot <= entry_has_slot[e];
                 pass_slot <= entry_has_slot[e] & entry_slot[e];
             end

@@ -173,6 +173,7 @@ module rcb_top #(
     // ------------------------------------------------------------------------
 
     wire        pass_start;
+    wire        intake_stop;
     wire        first_subframe;
     wire        re_write;
     wire        re_good;
@@ -194,7 +195,7 @@ module rcb_top #(
         .re_eof         (re_eof),
         .search_start   (search_start),
         .pass_start     (pass_start),
-        .stop           (search_stop),
+        .stop           (intake_stop),
         .first_subframe (first_subframe),
         .re_write       (re_write),
         .re_good        (re_good),
@@ -272,6 +273,7 @@ module rcb_top #(
         .subframe_count (subframe_count),
         .search_end     (search_end),
         .pass_start     (pass_start),
+        .intake_stop    (intake_stop),
         .first_subframe (first_subframe),
         .re_ready       (re_ready),
         .re_write       (re_write),

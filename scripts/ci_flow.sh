@@ -55,10 +55,10 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set text [sta::redirect_string_end]
 set count 0
-regexp {There are (\d+) unconstrained endpoints} \$text -> count
+regexp {There (?:is|are) (\d+) unconstrained endpoints?} \$text -> count
 puts "FINDING unconstrained_endpoints \$count"
 set count 0
-regexp {There are (\d+) unclocked register} \$text -> count
+regexp {There (?:is|are) (\d+) unclocked register} \$text -> count
 puts "FINDING unclocked_registers \$count"
 puts "FINDING check_setup_warnings [regexp -all {Warning:} \$text]"
 puts \$text

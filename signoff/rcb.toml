@@ -81,11 +81,27 @@ from     = ["u_regs.cross_rdata"]
 gated_by = ["u_regport.u_ack_sync.q"]
 reason   = "read data held in the core from before the acknowledge level rises"
 
+# Each raw reset reaches only the reset synchronizers that it clears.
 [[crossing]]
 scheme = "reset"
-from   = ["rst_n", "reg_rst_n"]
+from   = ["rst_n"]
+to     = ["u_core_reset.release_meta", "u_core_reset.release_q"]
 modes  = ["func"]
-reason = "each reset asserts at once and is released through its domain's reset synchronizer"
+reason = "the core reset asserts at once and is released through the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_ack_reset.release_meta", "u_ack_reset.release_q"]
+modes  = ["func"]
+reason = "the reg_clk copy of the core reset clears no flop and only blocks reg_ack, whose flop alone samples its assertion"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_port_reset.release_meta", "u_port_reset.release_q"]
+modes  = ["func"]
+reason = "the register reset asserts at once and is released through the reg_clk reset synchronizer"
 
 # ----------------------------------------------------------------------------
 # Scan shift

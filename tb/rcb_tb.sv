@@ -1668,6 +1668,35 @@ module rcb_tb;
         slots_before = status_slots;
     end
 
+    // ------------------------------------------------------------------------
+    // Register-port decisions
+    // ------------------------------------------------------------------------
+
+    // A zero-delay run cannot place a reset inside a setup window, so the
+    // signals that decide a transfer are held to reg_clk edges instead. Only
+    // reg_rst_n, which clears their domain, may move them between edges.
+    wire port_ack_seen = dut.u_regport.ack_seen;
+    wire port_take     = dut.u_regport.take;
+    wire port_answer   = dut.u_regport.answer;
+
+    realtime port_edge_time = -1.0;
+    realtime port_reset_time = -1.0;
+
+    always @(posedge reg_clk) begin
+        port_edge_time = $realtime;
+    end
+
+    always @(negedge reg_rst_n) begin
+        port_reset_time = $realtime;
+    end
+
+    always @(port_ack_seen or port_take or port_answer) begin
+        if (checks_on && reg_rst_n === 1'b1 && $realtime != port_edge_time && $realtime != port_reset_time) begin
+            fail($sformatf("register port: ack_seen %b, take %b, answer %b changed between reg_clk edges",
+                           port_ack_seen, port_take, port_answer));
+        end
+    end
+
 `endif
 
     // ========================================================================
