@@ -405,10 +405,10 @@ reset does is given below.
    =============  ==============  ===================================================  =====================================
    Reset          Minimum length  Alone                                                First access after release
    =============  ==============  ===================================================  =====================================
-   ``rst_n``      200 ns          Clears the search, the configuration, the events     RE input and register requests are
-                                  and the core half of the register crossing.          taken within 3 ``clk`` cycles of
-                                  ``re_ready`` and ``cmb_valid`` fall at once, and a   the rising edge of ``rst_n``
-                                  stream in progress ends without ``cmb_eof``. No
+   ``rst_n``      200 ns          Clears the search, the configuration, the events     Register requests are taken within
+                                  and the core half of the register crossing.          3 ``clk`` cycles of the rising edge
+                                  ``re_ready`` and ``cmb_valid`` fall at once, and a   of ``rst_n``. RE input is taken only
+                                  stream in progress ends without ``cmb_eof``. No      after a ``START``, as in operation
                                   register request is acknowledged. The register
                                   domain keeps running
    ``reg_rst_n``  200 ns          Clears the register domain. ``reg_ack`` is low and   Register requests are taken within

@@ -110,23 +110,28 @@ Reserved bits read 0.
    =======  ==============  ====  ============  ==================================================
 
 ``STATUS.PHASE`` is 0 when no search is active, 1 in the input pass (waiting
-for or receiving a subframe), 2 in the update, 3 in the coherent pass, 4 while
-discarding after a framing error or ``STOP``, and 5 while the coherent pass
-waits for a stream. ``reg_irq`` is high while any bit of ``EVENTS`` and the
-same bit of ``IRQ_ENABLE`` are both set. An ``EVENTS`` bit written with 1
-clears; if the event recurs in the cycle of the write, it stays set.
+for or receiving a subframe), 2 in the update, 3 in the coherent pass, 4 from
+a framing error or ``STOP`` until ``BUSY`` falls, also when only a stream is
+left, and 5 while the coherent pass waits for a stream. ``reg_irq`` is high
+while any bit of ``EVENTS`` and the same bit of ``IRQ_ENABLE`` are both set.
+An ``EVENTS`` bit written with 1 clears; if the event recurs in the cycle of
+the write, it stays set.
 
 ``SUBFRAME`` counts the subframes of the search whose last RE was accepted
-without a framing error. ``FRAME.N`` is 0 until ``re_eof`` of subframe 0.
-An entry released at the end of a subframe still reads ``VALID`` until the
-update of the next subframe, and ``STATUS.SLOT0_OPEN`` and ``SLOT1_OPEN``
-show the slots of the last update. ``m`` in ``ENTRY`` is the number of sums
-after the last update.
+without a framing error. ``FRAME.N`` is 0 until ``re_eof`` of subframe 0, and
+stays 0 when subframe 0 has a framing error. An entry released at the end of a
+subframe still reads ``VALID`` until the update of the next subframe, and
+``STATUS.SLOT0_OPEN`` and ``SLOT1_OPEN`` show the slots of the last update.
+``m`` in ``ENTRY`` is the number of sums after the last update.
 
 ``DETECT`` records are written at the update of the passing subframe, except
 for ``BEST_BIN``, which follows at the end of that coherent pass for the
-streamed entry and is 0 otherwise. A later pass of the same entry overwrites
-its record. ``ENTRY`` and ``DETECT`` are cleared by ``START``.
+streamed entry and is 0 otherwise. ``STREAMED`` is set at the update for the
+pass chosen for the stream, and stays set if a ``STOP`` then abandons that
+pass, whose ``BEST_BIN`` stays 0. A later pass of the same entry overwrites
+its record. An ``ENTRY`` or ``DETECT`` record that is not ``VALID`` reads 0
+(``DETECT_MAG`` included), and ``SLOT`` reads 0 while ``HAS_SLOT`` is 0.
+``ENTRY`` and ``DETECT`` are cleared by ``START``.
 
 4. Requests that meet
 =====================
@@ -139,13 +144,18 @@ or resource.
    =====================================================  =========================================================
    Case                                                   Outcome
    =====================================================  =========================================================
-   Configuration write or START during a search           Ignored, ``EVENTS.WRITE_IGNORED`` set, the search runs on
-   STOP while no search is active                         No effect
+   Configuration write or START while ``STATUS.BUSY``     Ignored and ``EVENTS.WRITE_IGNORED`` set, with no other
+   is high                                                effect
+   STOP while no search is active, or after the search    No effect
+   has ended while ``STATUS.BUSY`` is still high
    Status read while the core updates it                  The register is read in one core cycle, so its fields
                                                           are coherent. Reads of several registers are not atomic
    EVENTS write-1-clear in the cycle an event recurs      The bit stays set
-   Output stall when the next coherent pass is due        The coherent pass waits for the stream's last word,
-                                                          ``re_ready`` stays low, ``STATUS.PHASE`` is 5
+   Output stall when the next coherent pass is due        The coherent pass starts once the output unit has read
+                                                          the stream's last word from the bank, when at most seven
+                                                          words (six queued and one on the port) remain to be
+                                                          taken. ``re_ready`` stays low and ``STATUS.PHASE`` is 5
+                                                          until then
    Two hypotheses complete in one subframe                The one with a slot and the larger mag(S) is streamed,
                                                           lower slot on a tie; both get ``DETECT`` records
    Completed hypothesis without a slot                    Reported in ``DETECT`` (``HAS_SLOT`` 0), never streamed

@@ -232,16 +232,16 @@ largest E(b), and on equal energies the lowest b.
 ---------------------------
 
 The configuration registers (``LEVELS``, ``START_PERIOD``, ``BIN_STEP``,
-``THRESH0`` to ``THRESH3``) are written while no search is active. A write to
-any of them, or a ``START``, while a search is active is ignored and sets
-``EVENTS.WRITE_IGNORED``.
+``THRESH0`` to ``THRESH3``) are written while ``STATUS.BUSY`` is low. A write
+to any of them, or a ``START``, while ``STATUS.BUSY`` is high is ignored and
+sets ``EVENTS.WRITE_IGNORED``.
 
 ``IRQ_ENABLE`` and the write-1-clear of ``EVENTS`` are taken at any time.
 Writes to read-only and unmapped addresses are ignored without an event. A
 ``CTRL`` write with both ``START`` and ``STOP`` is judged against the state
-before it: while a search is active, ``STOP`` ends it and ``START`` is
-ignored with ``WRITE_IGNORED``, and while idle, ``STOP`` has no effect and
-``START`` starts a search.
+before it: while ``STATUS.BUSY`` is high, ``STOP`` ends an active search and
+``START`` is ignored with ``WRITE_IGNORED``, and while idle, ``STOP`` has no
+effect and ``START`` starts a search.
 
 ``LEVELS`` holds four 4-bit fields l_0 .. l_3. A field of 0 disables that
 level, and 1 to 8 select level 2^l. ``START`` is refused, with
@@ -289,9 +289,13 @@ A subframe passes through three phases. The input pass accepts one RE per
 cycle, writes it to the buffer and feeds the differential unit. The update
 runs steps 1 to 5 above. The coherent pass re-reads every RE from the buffer
 and sends it to every lane of the open slots. Each bank alternates a read and
-a write, so the coherent pass takes two cycles per RE. ``re_ready`` is low
-from the end of the input pass until the coherent pass has read the last RE
-from the buffer.
+a write, so the coherent pass takes two cycles per RE. ``re_ready`` falls one
+cycle after the last RE of the input pass is taken from the intake's holding
+register, so after every ``re_eof`` one more RE can be taken into that
+register, and it becomes RE 0 of the next subframe. ``re_ready`` then stays
+low until the coherent pass has read the last RE from the buffer. A subframe
+with no open slot has no coherent pass, and ``re_ready`` rises once its
+update has ended.
 
 .. table:: Cycle budget of a 432-RE subframe, input always valid, output always ready
 
@@ -355,12 +359,14 @@ slot that were not chosen, are reported in their ``DETECT`` records only.
 
 The chosen slot's lanes compute E(b) in the coherent pass of that subframe.
 After the pass, the output unit streams words 0 .. N-1 of the chosen slot's
-half of the best bin's bank, as {I[15:0], Q[15:0]}, with ``cmb_sof`` on word
-0 and ``cmb_eof`` on word N-1. The stream reads the bank during the next input
+half of the best bin's bank, as {I[15:0], Q[15:0]}, with ``cmb_sof`` on word 0
+and ``cmb_eof`` on word N-1. The stream reads the bank during the next input
 pass and update, when the banks are otherwise idle. If ``cmb_ready`` holds the
-stream back, the next coherent pass waits until the stream has ended, and the
-throughput of section 4.3 no longer applies. ``EVENTS.STREAM_DONE`` is set
-when word N-1 is taken.
+stream back, the next coherent pass starts once the output unit has read the
+last word of the stream from the bank, when at most seven words (six queued
+and one on the port) remain to be taken. ``re_ready`` stays low and
+``STATUS.PHASE`` is 5 until then, and the throughput of section 4.3 no longer
+applies. ``EVENTS.STREAM_DONE`` is set when word N-1 is taken.
 
 4.6 Framing
 -----------
@@ -392,18 +398,26 @@ is held in ``FRAME.CAUSE`` until the next ``START``.
 -----------------------
 
 ``STOP`` ends an active search at once. A coherent pass in progress is
-abandoned, a subframe of which at least one RE has been accepted is
-discarded up to its ``re_eof`` as after a framing error (it is not counted in
-``SUBFRAME``), and a stream in progress is completed. A search waiting for
-the first RE of a subframe ends at once. ``STATUS.BUSY`` falls, and
-``EVENTS.SEARCH_END`` is set, when the discard and the stream have ended.
-The same holds for a search ended by a framing error. The ``ENTRY``,
-``DETECT``, ``FRAME``, ``SUBFRAME``, ``ESTIMATE`` and slot-open values of the
-ended search stay readable until the next ``START``. No
-RE is accepted while no search is active (``re_ready`` low), with one
-exception: ``re_ready`` comes from a register, so an RE offered in the cycle
-after a search-ending ``re_eof`` can be taken into the intake's holding
-register. It is neither discarded nor checked then, and becomes the first RE
+abandoned, a subframe of which at least one RE has been accepted is discarded
+up to its ``re_eof`` as after a framing error (it is not counted in
+``SUBFRAME``), and a stream in progress is completed. The discard takes REs
+from the cycle after the core performs the ``STOP``, before its acknowledge
+returns. A ``STOP`` before the input pass of the RE held after a ``re_eof``
+(section 4.3) discards that RE's subframe up to its ``re_eof``, as for any
+subframe with an accepted RE. An update in progress completes with its
+register results and events, and no coherent pass follows. After a ``STOP`` or
+a framing error, a coherent pass that has read its last RE from the buffer
+completes, and its stream is sent. A search waiting for the first RE of a
+subframe ends at once. An RE accepted before the cycle in which the core
+performs the ``STOP`` opens a subframe that is discarded up to its ``re_eof``,
+and one accepted in that cycle is held as the first RE of the next search.
+``STATUS.BUSY`` falls, and ``EVENTS.SEARCH_END`` is set, when the discard and
+the stream have ended. The same holds for a search ended by a framing error.
+The ``ENTRY``, ``DETECT``, ``FRAME``, ``SUBFRAME``, ``ESTIMATE`` and slot-open
+values of the ended search stay readable until the next ``START``. No RE is
+accepted while no search is active (``re_ready`` low), with one exception: the
+RE taken into the intake's holding register after a search-ending ``re_eof``
+(section 4.3) is neither discarded nor checked then, and becomes the first RE
 of the next search.
 
 5. Clocks, resets and modes
