@@ -442,7 +442,10 @@ run during a reset.
 configuration, the events and the core half of the register crossing are
 cleared, ``re_ready`` and ``cmb_valid`` are low at once (a stream in progress
 ends without ``cmb_eof``), and no register request is acknowledged. The
-register domain keeps running.
+register domain keeps running. It sees ``rst_n`` only through a ``reg_clk``
+copy that asserts at once and holds ``reg_ack`` low. An answer that this copy
+blocks still withdraws the request, which is raised again from the held port
+once the acknowledge has fallen, so the core performs it once after its reset.
 
 ``reg_rst_n`` alone clears the register domain. ``reg_ack`` is low, no request
 reaches the core, and the core keeps running. The held address, write data
@@ -452,8 +455,9 @@ already crossed.
 
 The minimum length of 200 ns (10 ``reg_clk`` cycles, 23 ``clk`` cycles) covers
 the longest handshake that a reset must let settle: an acknowledge that
-crosses to ``reg_clk`` in 3 cycles, and the withdrawn request that crosses
-back to ``clk`` in 3 cycles, plus the two-cycle release of each synchronizer.
+crosses to ``reg_clk`` in 3 cycles, a blocked request raised again within 4
+``reg_clk`` cycles of the fall of ``rst_n``, and the request that crosses back
+to ``clk`` in 3 cycles, plus the two-cycle release of each synchronizer.
 Section 4 of the interface document gives the outcome of a request in flight
 at either reset.
 

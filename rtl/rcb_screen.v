@@ -520,6 +520,12 @@ module rcb_screen (
                                                   queue_valid[0] && passed_now[queue_head]};
     wire [1:0] live_now    = queue_live & ~queue_stale;
 
+    // live bits follow their slots through a pop and a push
+    wire [1:0] live_popped  = queue_pop ? {1'b0, live_now[1]} : live_now;
+    wire       head_popped  = queue_pop ? queue_valid[1] : queue_valid[0];
+    wire [1:0] live_next    = !queue_push ? live_popped :
+                              head_popped ? {1'b1, live_popped[0]} : 2'b01;
+
     always @(posedge screen_clk or negedge rst_n) begin
         if (!rst_n) begin
             detect_valid <= 4'd0;
@@ -559,28 +565,23 @@ module rcb_screen (
                 if (queue_valid[1]) begin
                     queue_head <= queue_tail;
                     queue_tail <= stream_entry;
-                    queue_live <= {1'b1, live_now[1]};
                 end else begin
                     queue_head <= stream_entry;
-                    queue_live <= 2'b01;
                 end
             end else if (queue_pop) begin
                 queue_head <= queue_tail;
                 queue_valid <= {1'b0, queue_valid[1]};
-                queue_live <= {1'b0, live_now[1]};
             end else if (queue_push) begin
                 if (queue_valid[0]) begin
                     queue_tail <= stream_entry;
                     queue_valid[1] <= 1'b1;
-                    queue_live <= {1'b1, live_now[0]};
                 end else begin
                     queue_head <= stream_entry;
                     queue_valid[0] <= 1'b1;
-                    queue_live <= 2'b01;
                 end
-            end else begin
-                queue_live <= live_now;
             end
+
+            queue_live <= live_next;
         end
     end
 
