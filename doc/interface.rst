@@ -124,12 +124,14 @@ subframe still reads ``VALID`` until the update of the next subframe, and
 ``STATUS.SLOT0_OPEN`` and ``SLOT1_OPEN`` show the slots of the last update.
 ``m`` in ``ENTRY`` is the number of sums after the last update.
 
-``DETECT`` records are written at the update of the passing subframe, except
-for ``BEST_BIN``, which follows at the end of that coherent pass for the
-streamed entry and is 0 otherwise. ``STREAMED`` is set at the update for the
-pass chosen for the stream, and stays set if a ``STOP`` then abandons that
-pass, whose ``BEST_BIN`` stays 0. A later pass of the same entry overwrites
-its record. An ``ENTRY`` or ``DETECT`` record that is not ``VALID`` reads 0
+``DETECT`` records are written at the update of the passing subframe, with
+every field at one edge, except for ``BEST_BIN`` of the streamed entry, which
+follows when the stream of that pass starts and is 0 until then. The stream
+starts at the end of the coherent pass, or later while ``cmb_ready`` holds an
+earlier stream back. ``BEST_BIN`` of any other record is 0. ``STREAMED`` is
+set at the update for the pass chosen for the stream, and stays set if a
+``STOP`` then abandons that pass, whose ``BEST_BIN`` stays 0. A later pass of
+the same entry overwrites its record. An ``ENTRY`` or ``DETECT`` record that is not ``VALID`` reads 0
 (``DETECT_MAG`` included), and ``SLOT`` reads 0 while ``HAS_SLOT`` is 0.
 ``ENTRY`` and ``DETECT`` are cleared by ``START``.
 

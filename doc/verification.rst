@@ -262,7 +262,8 @@ design, so the checks are compiled only into the RTL build of
 ``tb/gating.mk``. The counts above are therefore unchanged by them.
 
 The mutants that survive are listed below. All but the reset synchronizer
-change no output in any state that the ports can reach. The sign-off proof
+and the screen's ``stage_active`` clear change no output in any state that
+the ports can reach. The sign-off proof
 gives up on them within its time limit, so they count as survivors.
 
 .. table:: Surviving mutants
@@ -282,9 +283,11 @@ gives up on them within its time limit, so they count as survivors.
    stuck at 0 in the score      Those bits exceed 4 only for m = 5 to 10, where mag(S) is
                                 below 400,000, and for every m ``part2`` stays below
                                 9.7 million, under 2^26
-   rcb_screen.v:                Equivalent. START is taken only while no search is active,
-   ``search_start`` does not    and a search ends only after its update, by which time
-   clear ``stage_active``       ``stage_active`` has shifted out
+   rcb_screen.v:                Not shown equivalent. START is taken only while BUSY is low.
+   ``search_start`` does not    A STOP in the first update cycle of subframe 0 lets BUSY fall
+   clear ``stage_active``       before that update ends, since the ending state does not yet
+                                see ``update_wait``, so a START then would meet a live
+                                ``stage_active``. No run aims a STOP at that cycle
    rcb_diff.v: ``pair_valid``   Equivalent under the specified reset. The unit clock runs
    never reset                  during reset, and ``pair_valid`` loads the capture strobe,
                                 which is low while the sequencer is in reset, at the first
@@ -336,9 +339,23 @@ pass: the broadcast RE register of slot j, and in every bin the lane's RE,
 product, rounded, read-data, write-data, metric and square registers and the
 phasor outputs of slot j, while PHASE is 3 and slot j is closed.
 
-The screen runs at the end of a pass that owes a stream, to write
-``BEST_BIN`` into the ``DETECT`` record, as the register map requires. The
-gated-unit table gives only the update, so the check allows the pass end.
+A third check holds the register port's decisions to ``reg_clk`` edges.
+``ack_seen``, ``take`` and ``answer`` of the port may change only at a rising
+edge of ``reg_clk`` or when ``reg_rst_n`` falls. A zero-delay run cannot place
+a reset inside a setup window, so this check stands in for one: a signal that
+moves between edges can do so inside one. On the RTL of release 1.1 (commit
+e535f25), whose acknowledge synchronizer ``rst_n`` cleared at once, the
+reset_core run failed it when ``rst_n`` fell in the answer cycle of a transfer.
+
+The screen runs when a stream starts, to write ``BEST_BIN`` into the
+``DETECT`` record, as the register map requires. The gated-unit table gives
+only the update, so the check allows the end of a pass that owes a stream,
+where the stream starts unless an earlier stream is held back. A stream
+started later, in ``PHASE`` 5, falls outside this window. The twelve runs of
+the gate-window build pass, but the detect_queue run, which holds streams back
+over two passes, fails this check on the screen's unit gate in ``PHASE`` 5
+when built with it. The window, not the design, is short there, and the check
+is left as it stands.
 
 Each check was seen to fail on a copy of the RTL. With lane 0's ``add_load``
 not masked by ``slot_run[0]``, the contention run failed on the write gate of

@@ -503,7 +503,6 @@ module rcb_screen (
     reg  [3:0]  detect_streamed;
     reg  [11:0] detect_bin;
     reg  [1:0]  queue_valid;
-    reg  [1:0]  queue_live;
     reg  [1:0]  queue_head;
     reg  [1:0]  queue_tail;
 
@@ -512,19 +511,9 @@ module rcb_screen (
     wire record_write = (step == 4'd9);
 
     // The best bin of a stream can arrive after the next update has chosen
-    // another stream, so the streamed entries wait in a queue of two. A
-    // queued bin whose entry has since taken a new record is dropped.
-    wire       queue_pop  = best_bin_valid && queue_valid[0];
-    wire       queue_push = record_write && stream_found;
-    wire [1:0] queue_stale = {2{record_write}} & {queue_valid[1] && passed_now[queue_tail],
-                                                  queue_valid[0] && passed_now[queue_head]};
-    wire [1:0] live_now    = queue_live & ~queue_stale;
-
-    // live bits follow their slots through a pop and a push
-    wire [1:0] live_popped  = queue_pop ? {1'b0, live_now[1]} : live_now;
-    wire       head_popped  = queue_pop ? queue_valid[1] : queue_valid[0];
-    wire [1:0] live_next    = !queue_push ? live_popped :
-                              head_popped ? {1'b1, live_popped[0]} : 2'b01;
+    // another stream, so the streamed entries wait in a queue of two.
+    wire queue_pop = best_bin_valid && queue_valid[0];
+    wire queue_push = record_write && stream_found;
 
     always @(posedge screen_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -532,7 +521,6 @@ module rcb_screen (
             detect_streamed <= 4'd0;
             detect_bin <= 12'd0;
             queue_valid <= 2'd0;
-            queue_live <= 2'd0;
             queue_head <= 2'd0;
             queue_tail <= 2'd0;
         end else if (search_start) begin
@@ -540,13 +528,12 @@ module rcb_screen (
             detect_streamed <= 4'd0;
             detect_bin <= 12'd0;
             queue_valid <= 2'd0;
-            queue_live <= 2'd0;
         end else begin
             // Each record is written at a fixed index. A part-select indexed by
             // queue_head reads into Yosys as a shift below bit 0, which
             // two-state simulation of that netlist turns into zeros.
             for (k = 0; k < 4; k = k + 1) begin
-                if (queue_pop && queue_live[0] && (queue_head == k[1:0])) begin
+                if (queue_pop && (queue_head == k[1:0])) begin
                     detect_bin[3*k +: 3] <= best_bin;
                 end
             end
@@ -580,8 +567,6 @@ module rcb_screen (
                     queue_valid[0] <= 1'b1;
                 end
             end
-
-            queue_live <= live_next;
         end
     end
 
