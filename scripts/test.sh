@@ -7,7 +7,7 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/test
 
-steps=(model-check bench-gating signoff-quick mutants ci-flow)
+steps=(model-check bench-gating bench-extra signoff-quick mutants ci-flow)
 passed=0
 failed=0
 

@@ -29,6 +29,18 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
+# Further runs of the testbench
+# ----------------------------------------------------------------------------
+
+# The bench holds its twelve runs at most, so the runs of STOP after the end
+# of a search and of DETECT read during an update are a second list of the
+# same testbench.
+[[extra_bench]]
+top      = "rcb_tb"
+files    = ["tb/rcb_tb.sv"]
+plusargs = ["+test=stop_after_end +seed=4", "+test=detect_read +seed=5", "+test=detect_queue"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

@@ -1383,6 +1383,889 @@ module rcb_tb;
     endtask
 
     // ========================================================================
+    // STOP after the search has ended
+    // ========================================================================
+
+    localparam [7:0] ADDRESS_FRAME      = 8'h0C;
+    localparam [7:0] ADDRESS_DETECT     = 8'h14;
+    localparam [7:0] ADDRESS_DETECT_MAG = 8'h18;
+
+    localparam [31:0] STATUS_INPUT_OWING = 32'h0000_001F;
+    localparam [31:0] STATUS_ENDED_OWING = 32'h0000_004F;
+
+    typedef enum int {
+        PLAN_RE,
+        PLAN_AFTER_GO,
+        PLAN_AT_EDGE
+    } plan_kind_t;
+
+    typedef struct {
+        plan_kind_t kind;
+        logic [7:0] i_value;
+        logic [7:0] q_value;
+        logic [1:0] flags;
+    } planned_re_t;
+
+    typedef enum int {
+        END_BY_ERROR_EOF,
+        END_BY_STOP,
+        END_BY_ERROR_DISCARD
+    } end_kind_t;
+
+    // Subframe t is SCALE[t] times one pattern, so the differential sum of
+    // two subframes shows which two met
+    localparam int PATTERN_I[5] = '{7, -5, 4, -9, 6};
+    localparam int PATTERN_Q[5] = '{-3, 6, 8, -2, -7};
+    localparam int SCALE[5]     = '{5, 9, 11, 13, 3};
+
+    planned_re_t plan[$];
+    bit          plan_go;
+    bit          plan_done;
+    longint      plan_edge;
+    longint      plan_taken_edge;
+    int          plan_fillers;
+    int          res_taken;
+    bit          ended_watch;
+    string       ended_case;
+    logic        ready_before;
+    longint      ready_fall_edge;
+    longint      request_edges[3];
+    int          stop_edge_phase;
+    longint      stop_edge_latency;
+    int          stops_right_after;
+
+    always @(posedge clk) begin
+        if (checks_on && rst_n) begin
+            if (ended_watch && re_ready === 1'b1) begin
+                fail($sformatf("%s: re_ready high after the search had ended (%0d REs taken), where a STOP has no effect",
+                               ended_case, res_taken));
+            end
+            if (re_valid && re_ready) begin
+                res_taken++;
+            end
+        end
+    end
+
+    always @(negedge clk) begin
+        if (ready_before === 1'b1 && re_ready === 1'b0) begin
+            ready_fall_edge = clk_cycle - 1;
+        end
+        ready_before = re_ready;
+    end
+
+    function automatic logic [7:0] pattern_value(input int tag, input int index, input bit quadrature);
+        return 8'(SCALE[tag] * (quadrature ? PATTERN_Q[index] : PATTERN_I[index]));
+    endfunction
+
+    task automatic plan_re(input plan_kind_t kind, input logic [7:0] i_value, input logic [7:0] q_value,
+                           input logic [1:0] flags);
+        planned_re_t entry;
+        entry.kind    = kind;
+        entry.i_value = i_value;
+        entry.q_value = q_value;
+        entry.flags   = flags;
+        plan.push_back(entry);
+    endtask
+
+    task automatic plan_subframe(input int tag, input int length);
+        for (int index = 0; index < length; index++) begin
+            plan_re(PLAN_RE, pattern_value(tag, index, 1'b0), pattern_value(tag, index, 1'b1),
+                    {index == length - 1, index == 0});
+        end
+    endtask
+
+    // mag(d(1)) of a search whose subframes 0 and 1 are tags previous and current
+    function automatic int unsigned pair_magnitude(input int previous, input int current, input int length);
+        longint total_i;
+        longint total_q;
+        longint x;
+        longint y;
+        logic signed [7:0] a;
+        logic signed [7:0] b;
+        logic signed [7:0] c;
+        logic signed [7:0] d;
+
+        total_i = 0;
+        total_q = 0;
+        for (int index = 0; index < length; index++) begin
+            a = pattern_value(current, index, 1'b0);
+            b = pattern_value(current, index, 1'b1);
+            c = pattern_value(previous, index, 1'b0);
+            d = pattern_value(previous, index, 1'b1);
+            total_i += a * c + b * d;
+            total_q += b * c - a * d;
+        end
+        x = (total_i + 256) >>> 9;
+        y = (total_q + 256) >>> 9;
+        x = x < 0 ? -x : x;
+        y = y < 0 ? -y : y;
+        return x > y ? x + ((3 * y + 4) >> 3) : y + ((3 * x + 4) >> 3);
+    endfunction
+
+    task automatic offer_re(input logic [7:0] i_value, input logic [7:0] q_value, input logic [1:0] flags);
+        re_valid = 1'b1;
+        re_i     = i_value;
+        re_q     = q_value;
+        re_sof   = flags[0];
+        re_eof   = flags[1];
+        while (re_ready !== 1'b1) begin
+            @(negedge clk);
+        end
+    endtask
+
+    // An RE is offered in every cycle. PLAN_AFTER_GO waits for plan_go with
+    // re_valid low, and unflagged REs fill the discard until the RE of
+    // PLAN_AT_EDGE can be taken at edge plan_edge.
+    task automatic drive_plan();
+        planned_re_t entry;
+        plan_done = 1'b0;
+        while (plan.size() > 0) begin
+            entry = plan.pop_front();
+            @(negedge clk);
+            if (entry.kind == PLAN_AFTER_GO) begin
+                re_valid = 1'b0;
+                while (!plan_go) begin
+                    @(negedge clk);
+                end
+            end
+            if (entry.kind == PLAN_AT_EDGE) begin
+                while (plan_edge < 0 || clk_cycle < plan_edge) begin
+                    offer_re(8'h00, 8'h00, 2'b00);
+                    plan_fillers++;
+                    @(negedge clk);
+                end
+            end
+            offer_re(entry.i_value, entry.q_value, entry.flags);
+            if (entry.kind == PLAN_AT_EDGE) begin
+                plan_taken_edge = clk_cycle;
+            end
+        end
+        @(negedge clk);
+        re_valid = 1'b0;
+        plan_done = 1'b1;
+    endtask
+
+    task automatic wait_taken(input int count, input string where);
+        for (int cycle = 0; res_taken < count; cycle++) begin
+            if (cycle == 20000) begin
+                fail($sformatf("%s: %0d REs taken, %0d expected", where, res_taken, count));
+            end
+            @(negedge clk);
+        end
+    endtask
+
+    // clk edge indices just after the first three rising edges of reg_clk
+    // that follow the next raised request
+    task automatic time_request(input int raised_before);
+        wait (requests_raised != raised_before);
+        for (int edge_index = 0; edge_index < 3; edge_index++) begin
+            @(posedge reg_clk);
+
+            // read 1 ps late, after a clk edge of the same time has counted
+            #0.001;
+            request_edges[edge_index] = clk_cycle;
+        end
+    endtask
+
+    // A STOP ends a search that waits for its first RE at once, so the fall
+    // of re_ready shows the clk edge at which a STOP acts. That edge is found
+    // as a fixed count of clk edges after one rising edge of reg_clk, the
+    // same in every trial.
+    task automatic calibrate_stop(input int trials);
+        longint latency[3][16];
+        int     raised_before;
+        bit     steady;
+        int     steady_phases;
+
+        for (int trial = 0; trial < trials; trial++) begin
+            register_write(ADDRESS_CTRL, CTRL_START);
+            for (int cycle = 0; re_ready !== 1'b1; cycle++) begin
+                if (cycle == 200) begin
+                    fail("STOP timing: re_ready never rose after START");
+                end
+                @(negedge clk);
+            end
+            // The port takes a request only once the previous one has been
+            // withdrawn on both sides, which would delay a STOP raised soon
+            // after START
+            repeat (10) begin
+                @(negedge reg_clk);
+            end
+            repeat (draw(stimulus_state, 9)) begin
+                @(negedge clk);
+            end
+            raised_before = requests_raised;
+            ready_fall_edge = -1;
+            fork
+                register_write(ADDRESS_CTRL, CTRL_STOP);
+                time_request(raised_before);
+            join
+            if (ready_fall_edge < 0) begin
+                fail("STOP timing: re_ready still high after a STOP of a search waiting for its first RE");
+            end
+            for (int edge_index = 0; edge_index < 3; edge_index++) begin
+                latency[edge_index][trial] = ready_fall_edge - request_edges[edge_index];
+            end
+            register_check(ADDRESS_STATUS, 32'h0, 32'h0000_0073, "STOP timing");
+        end
+        register_write(ADDRESS_EVENTS, 32'h0000_00FF);
+
+        // steady latency
+        stop_edge_phase = -1;
+        steady_phases = 0;
+        for (int edge_index = 0; edge_index < 3; edge_index++) begin
+            steady = 1'b1;
+            for (int trial = 1; trial < trials; trial++) begin
+                if (latency[edge_index][trial] != latency[edge_index][0]) begin
+                    steady = 1'b0;
+                end
+            end
+            if (steady) begin
+                steady_phases++;
+                if (stop_edge_phase < 0) begin
+                    stop_edge_phase = edge_index;
+                    stop_edge_latency = latency[edge_index][0];
+                end
+            end
+        end
+        if (stop_edge_phase < 0) begin
+            $display("STOP timing: no steady latency over %0d trials, the sweep below is not labelled", trials);
+        end
+        else begin
+            $display("STOP timing: a STOP acts %0d clk edges after rising edge %0d of reg_clk after its request",
+                     stop_edge_latency, stop_edge_phase + 1);
+            if (steady_phases > 1) begin
+                $display("STOP timing: %0d edges of reg_clk fit, the first is taken", steady_phases);
+            end
+        end
+    endtask
+
+    task automatic arm_after_held(input string where);
+        wait (plan_taken_edge >= 0);
+        while (clk_cycle < plan_taken_edge + 2) begin
+            @(negedge clk);
+        end
+        if (re_ready !== 1'b0) begin
+            fail({where, ": re_ready still high two edges after the discard's re_eof"});
+        end
+        ended_case = where;
+        ended_watch = 1'b1;
+    endtask
+
+    // Subframes 0 and 1 of a search with a stream held back by cmb_ready,
+    // then subframe 2 ended by kind while the demapper offers subframes 2
+    // and 3 of the pattern. Once the search has ended, the intake holds RE 0
+    // of tag 2, and a STOP must leave it there: the next search must take
+    // tags 2 and 3 as its subframes 0 and 1.
+    task automatic stop_after_end(input end_kind_t kind, input int length, input int eof_offset);
+        string       where;
+        int          words_before;
+        int          taken_before;
+        int          held_count;
+        int          planned;
+        int          planned_held;
+        int          raised_before;
+        int          after_eof;
+        string       label;
+        logic [31:0] events;
+        logic [2:0]  cause;
+
+        case (kind)
+            END_BY_ERROR_EOF: begin
+                where = $sformatf("STOP after a framing error with re_eof, N = %0d", length);
+            end
+            END_BY_STOP: begin
+                where = $sformatf("second STOP, N = %0d", length);
+            end
+            default: begin
+                where = $sformatf("STOP at the end of a discard, re_eof %0d edges after the request", eof_offset);
+            end
+        endcase
+
+        end_search();
+        register_write(ADDRESS_EVENTS, 32'h0000_00FF);
+        register_write(ADDRESS_LEVELS, 32'h0000_0001);
+        register_write(ADDRESS_START_PERIOD, 32'h0000_0001);
+        register_write(ADDRESS_BIN_STEP, 32'h0000_0000);
+        register_write(ADDRESS_THRESH, 32'h0000_0000);
+        ready_held = 1'b1;
+        word_mode = WORDS_ANY;
+        register_write(ADDRESS_CTRL, CTRL_START);
+        words_before = words_taken;
+        taken_before = res_taken;
+
+        // offered REs
+        plan.delete();
+        plan_go = 1'b0;
+        plan_edge = -1;
+        plan_taken_edge = -1;
+        plan_fillers = 0;
+        plan_subframe(0, length);
+        plan_subframe(1, length);
+        case (kind)
+            END_BY_ERROR_EOF: begin
+                plan_re(PLAN_RE, 8'h10, 8'h20, 2'b01);
+                plan_re(PLAN_RE, 8'h30, 8'h40, 2'b11);
+                events = 32'h0000_0007;
+                cause = 3'd2;
+            end
+            END_BY_STOP: begin
+                for (int index = 0; index < length; index++) begin
+                    plan_re(index == 2 ? PLAN_AFTER_GO : PLAN_RE, pattern_value(4, index, 1'b0),
+                            pattern_value(4, index, 1'b1), {index == length - 1, index == 0});
+                end
+                events = 32'h0000_0003;
+                cause = 3'd0;
+            end
+            default: begin
+                for (int index = 0; index < length; index++) begin
+                    plan_re(PLAN_RE, pattern_value(4, index, 1'b0), pattern_value(4, index, 1'b1),
+                            {1'b0, index == 0});
+                end
+                plan_re(PLAN_AT_EDGE, 8'h50, 8'h60, 2'b10);
+                events = 32'h0000_0007;
+                cause = 3'd4;
+            end
+        endcase
+        plan_subframe(2, length);
+        plan_subframe(3, length);
+        planned = plan.size();
+
+        fork
+            drive_plan();
+            begin
+                // end of the search, RE 0 of tag 2 held
+                case (kind)
+                    END_BY_ERROR_EOF: begin
+                        wait_taken(taken_before + 2 * length + 3, where);
+                        register_check(ADDRESS_STATUS, STATUS_ENDED_OWING, 32'h0000_007F, {where, ", ended"});
+                        ended_case = where;
+                        ended_watch = 1'b1;
+                        repeat (5) begin
+                            @(negedge clk);
+                        end
+                    end
+                    END_BY_STOP: begin
+                        wait_taken(taken_before + 2 * length + 2, where);
+                        repeat (4) begin
+                            @(negedge clk);
+                        end
+                        register_check(ADDRESS_STATUS, STATUS_INPUT_OWING, 32'h0000_007F, {where, ", input pass"});
+                        register_write(ADDRESS_CTRL, CTRL_STOP);
+                        register_check(ADDRESS_STATUS, STATUS_ENDED_OWING, 32'h0000_007F, {where, ", discard"});
+                        plan_go = 1'b1;
+                        wait_taken(taken_before + 3 * length + 1, where);
+                        repeat (2) begin
+                            @(negedge clk);
+                        end
+                        register_check(ADDRESS_STATUS, STATUS_ENDED_OWING, 32'h0000_007F, {where, ", ended"});
+                        ended_case = where;
+                        ended_watch = 1'b1;
+                    end
+                    default: begin
+                        wait_taken(taken_before + 3 * length, where);
+                        raised_before = requests_raised;
+                        fork
+                            register_write(ADDRESS_CTRL, CTRL_STOP);
+                            begin
+                                wait (requests_raised != raised_before);
+                                plan_edge = clk_cycle + eof_offset;
+                            end
+                            begin
+                                time_request(raised_before);
+                                if (stop_edge_phase >= 0) begin
+                                    after_eof = int'(request_edges[stop_edge_phase] + stop_edge_latency - plan_edge);
+                                    if (after_eof <= 0) begin
+                                        label = "during the discard";
+                                    end
+                                    else if (after_eof == 1) begin
+                                        label = "at the edge that takes the held RE";
+                                    end
+                                    else if (after_eof == 2) begin
+                                        label = "at the first edge after the held RE";
+                                        stops_right_after++;
+                                    end
+                                    else begin
+                                        label = "later";
+                                    end
+                                    $display("%s: STOP acts %0d edges after the re_eof, %s", where, after_eof, label);
+                                end
+                            end
+                            arm_after_held(where);
+                        join
+                        if (ready_fall_edge != plan_taken_edge + 1) begin
+                            $display("%s: re_ready fell at re_eof+%0d", where, ready_fall_edge - plan_taken_edge);
+                        end
+                    end
+                endcase
+                held_count = res_taken;
+                case (kind)
+                    END_BY_ERROR_EOF: planned_held = 2 * length + 3;
+                    END_BY_STOP:      planned_held = 3 * length + 1;
+                    default:          planned_held = 3 * length + plan_fillers + 2;
+                endcase
+                if (held_count - taken_before != planned_held) begin
+                    fail($sformatf("%s: %0d REs taken by the end of the search, %0d expected", where,
+                                   held_count - taken_before, planned_held));
+                end
+
+                // STOP with no search active
+                if (kind != END_BY_ERROR_DISCARD) begin
+                    register_write(ADDRESS_CTRL, CTRL_STOP);
+                end
+                repeat (40) begin
+                    @(negedge clk);
+                end
+                register_check(ADDRESS_STATUS, STATUS_ENDED_OWING, 32'h0000_007F, {where, ", after the STOP"});
+                if (res_taken != held_count) begin
+                    fail($sformatf("%s: %0d REs taken after the search had ended", where, res_taken - held_count));
+                end
+
+                // stream of subframe 1 ends the search
+                ready_held = 1'b0;
+                check_stopped(2, events, where);
+                register_check(ADDRESS_FRAME, {13'h0, cause, 7'h0, 9'(length)}, 32'h0007_01FF, where);
+                if (words_taken - words_before != length) begin
+                    fail($sformatf("%s: %0d combined words from the ended search, %0d expected",
+                                   where, words_taken - words_before, length));
+                end
+                if (res_taken != held_count) begin
+                    fail($sformatf("%s: %0d REs taken after the search had ended", where, res_taken - held_count));
+                end
+                register_write(ADDRESS_EVENTS, 32'h0000_00FF);
+                ended_watch = 1'b0;
+
+                // next search starts with the held RE
+                words_before = words_taken;
+                register_write(ADDRESS_CTRL, CTRL_START);
+                wait (plan_done);
+                settle();
+                where = {where, ", next search"};
+                register_check(ADDRESS_FRAME, 9'(length), 32'h0007_01FF, where);
+                register_check(ADDRESS_SUBFRAME, 32'd2, 32'hFFFF_FFFF, where);
+                register_check(ADDRESS_DETECT, 32'hB000_0001, 32'hFFFF_FFFF, where);
+                register_check(ADDRESS_DETECT_MAG, pair_magnitude(2, 3, length), 32'hFFFF_FFFF, where);
+                register_check(ADDRESS_EVENTS, 32'h0000_0003, 32'hFFFF_FFFF, where);
+                if (words_taken - words_before != length) begin
+                    fail($sformatf("%s: %0d combined words, %0d expected", where, words_taken - words_before, length));
+                end
+                if (res_taken - taken_before != planned + plan_fillers) begin
+                    fail($sformatf("%s: %0d REs taken in all", where, res_taken - taken_before));
+                end
+            end
+        join
+        end_search();
+        word_mode = WORDS_NONE;
+    endtask
+
+    task automatic test_stop_after_end();
+        end_search();
+        register_write(ADDRESS_LEVELS, 32'h0000_0001);
+        register_write(ADDRESS_START_PERIOD, 32'h0000_0001);
+        register_write(ADDRESS_THRESH, 32'h0000_0000);
+        calibrate_stop(12);
+
+        stop_after_end(END_BY_ERROR_EOF, 2, 0);
+        stop_after_end(END_BY_STOP, 3, 0);
+        stop_after_end(END_BY_STOP, 5, 0);
+
+        // The write is performed at an edge that the port cannot place
+        // exactly, so the discard's re_eof is moved past it one edge at a time
+        stops_right_after = 0;
+        for (int offset = 11; offset >= 3; offset--) begin
+            stop_after_end(END_BY_ERROR_DISCARD, 4, offset);
+        end
+        if (stop_edge_phase >= 0 && stops_right_after == 0) begin
+            fail("STOP at the end of a discard: no STOP of the sweep acted at the first edge after the held RE");
+        end
+    endtask
+
+    // ========================================================================
+    // DETECT reads across the update
+    // ========================================================================
+
+    localparam int          DETECT_SUBFRAMES = 8;
+    localparam int          DETECT_DRAIN     = 120;
+    localparam logic [31:0] DETECT_BEST_BIN  = 32'h001C_0000;
+
+    // 8-RE tone that turns by 45 degrees from one subframe to the next, so
+    // that every d(n) is the same and mag(S) grows with m
+    localparam int TONE_I[8] = '{100, 71, 0, -71, -100, -71, 0, 71};
+    localparam int TONE_Q[8] = '{0, 71, 100, 71, 0, -71, -100, -71};
+
+    // Expected records of each entry, BEST_BIN aside, from the cleared one
+    logic [31:0] detect_records[4][DETECT_SUBFRAMES + 1];
+    int          detect_record_subframes[4][DETECT_SUBFRAMES + 1];
+    int          detect_record_count[4];
+
+    // per source (0 port reads, 1 core read lines): record index and BEST_BIN seen
+    int          detect_seen[2][4];
+    logic [2:0]  detect_bin_seen[2][4];
+    int          detect_changes[2];
+    int          detect_reads;
+    int          detect_searches;
+    int          detect_subframes;
+    int          detect_bins;
+    bit          detect_reading;
+    realtime     detect_eof_time[DETECT_SUBFRAMES];
+    realtime     detect_pass_time[DETECT_SUBFRAMES];
+    int          detect_eof_count;
+    int          detect_pass_count;
+    logic        detect_ready_before;
+
+    // Subframe n ends its input pass with its re_eof, and re_ready rises
+    // again once its coherent pass has read the last RE from the buffer
+    always @(posedge clk) begin
+        if (checks_on && rst_n && detect_reading && re_valid && re_ready && re_eof
+            && detect_eof_count < DETECT_SUBFRAMES) begin
+            detect_eof_time[detect_eof_count] = $realtime;
+            detect_eof_count++;
+        end
+    end
+
+    always @(negedge clk) begin
+        if (checks_on && rst_n && detect_reading && detect_ready_before === 1'b0 && re_ready === 1'b1
+            && detect_pass_count < detect_eof_count) begin
+            detect_pass_time[detect_pass_count] = $realtime - clk_period_ns / 2.0;
+            detect_pass_count++;
+        end
+        detect_ready_before = re_ready;
+    end
+
+    // Entries, slots and passes by the rules of the screen, with every
+    // threshold 0 and mag(S) growing with m
+    task automatic model_detect(input logic [15:0] levels, input int start_period, input int subframes);
+        bit          valid[4];
+        int          start[4];
+        int          count[4];
+        bit          has_slot[4];
+        bit          slot[4];
+        bit          slot_busy[2];
+        bit          releasing[4];
+        int          passed[4];
+        int          last_field;
+        int          chosen;
+        int          field;
+        logic [31:0] word;
+
+        last_field = 0;
+        for (int position = 0; position < 4; position++) begin
+            if (levels[4 * position +: 4] != 4'd0) begin
+                last_field = position;
+            end
+        end
+        slot_busy = '{1'b0, 1'b0};
+        for (int entry = 0; entry < 4; entry++) begin
+            valid[entry] = 1'b0;
+            detect_records[entry][0] = 32'h0;
+            detect_record_subframes[entry][0] = -1;
+            detect_record_count[entry] = 1;
+        end
+
+        for (int n = 0; n < subframes; n++) begin
+            // sums and level tests
+            chosen = -1;
+            for (int entry = 0; entry < 4; entry++) begin
+                releasing[entry] = 1'b0;
+                passed[entry] = -1;
+                if (!valid[entry]) begin
+                    continue;
+                end
+                if (start[entry] < n) begin
+                    count[entry]++;
+                end
+                for (int position = 0; position < 4; position++) begin
+                    field = levels[4 * position +: 4];
+                    if (field != 0 && count[entry] == (1 << field) - 1) begin
+                        passed[entry] = position;
+                        releasing[entry] = position == last_field;
+                    end
+                end
+                if (passed[entry] >= 0 && has_slot[entry]
+                    && (chosen < 0 || count[entry] > count[chosen]
+                        || (count[entry] == count[chosen] && slot[entry] < slot[chosen]))) begin
+                    chosen = entry;
+                end
+            end
+
+            // records
+            for (int entry = 0; entry < 4; entry++) begin
+                if (passed[entry] >= 0) begin
+                    word = 32'(n & 16'hFFFF) | (32'(passed[entry]) << 16) | 32'h1000_0000;
+                    if (has_slot[entry]) begin
+                        word |= 32'h2000_0000 | (32'(slot[entry]) << 30);
+                    end
+                    if (entry == chosen) begin
+                        word |= 32'h8000_0000;
+                    end
+                    detect_records[entry][detect_record_count[entry]] = word;
+                    detect_record_subframes[entry][detect_record_count[entry]] = n;
+                    detect_record_count[entry]++;
+                end
+            end
+
+            // start candidate
+            if (n % start_period == 0) begin
+                for (int entry = 0; entry < 4; entry++) begin
+                    if (!valid[entry]) begin
+                        valid[entry] = 1'b1;
+                        start[entry] = n;
+                        count[entry] = 0;
+                        has_slot[entry] = !slot_busy[0] || !slot_busy[1];
+                        slot[entry] = slot_busy[0];
+                        if (has_slot[entry]) begin
+                            slot_busy[slot[entry]] = 1'b1;
+                        end
+                        break;
+                    end
+                end
+            end
+
+            // release
+            for (int entry = 0; entry < 4; entry++) begin
+                if (releasing[entry]) begin
+                    valid[entry] = 1'b0;
+                    if (has_slot[entry]) begin
+                        slot_busy[slot[entry]] = 1'b0;
+                    end
+                end
+            end
+        end
+    endtask
+
+    // A value read from DETECT must be a whole record of its entry, never
+    // older than one already seen, and BEST_BIN may only move from 0 to the
+    // best bin of a streamed record after its coherent pass. The value was
+    // sampled between earliest and latest.
+    function automatic void judge_detect(input int source, input int entry, input logic [31:0] value,
+                                         input realtime earliest, input realtime latest, input string how);
+        int          index;
+        int          seen;
+        int          subframe;
+        int          passes_done;
+        int          required;
+        logic [2:0]  bin;
+        logic [31:0] old_record;
+        logic [31:0] new_record;
+
+        seen = detect_seen[source][entry];
+        old_record = detect_records[entry][seen];
+        new_record = seen + 1 < detect_record_count[entry] ? detect_records[entry][seen + 1] : old_record;
+        bin = value[20:18];
+        index = -1;
+        for (int record = 0; record < detect_record_count[entry]; record++) begin
+            if ((value & ~DETECT_BEST_BIN) == detect_records[entry][record]) begin
+                index = record;
+            end
+        end
+        if (index < 0) begin
+            fail($sformatf("%s: DETECT%0d read %08h, neither the old record %08h nor the new %08h (BEST_BIN aside)",
+                           how, entry, value, old_record, new_record));
+            return;
+        end
+        subframe = detect_record_subframes[entry][index];
+
+        // order and BEST_BIN
+        if (index < seen) begin
+            fail($sformatf("%s: DETECT%0d read %08h, older than the record %08h already read",
+                           how, entry, value, old_record));
+        end
+        if (bin != 3'd0 && !value[31]) begin
+            fail($sformatf("%s: DETECT%0d read %08h, BEST_BIN %0d in the record of a pass that was not streamed",
+                           how, entry, value, bin));
+        end
+        if (bin >= detect_bins) begin
+            fail($sformatf("%s: DETECT%0d read %08h, BEST_BIN %0d with %0d bins", how, entry, value, bin, detect_bins));
+        end
+        if (bin != 3'd0 && (detect_pass_count <= subframe || detect_pass_time[subframe] >= latest)) begin
+            fail($sformatf("%s: DETECT%0d read %08h, BEST_BIN %0d before the coherent pass of subframe %0d had read its last RE",
+                           how, entry, value, bin, subframe));
+        end
+        if (index == seen && detect_bin_seen[source][entry] != 3'd0 && bin != detect_bin_seen[source][entry]) begin
+            fail($sformatf("%s: DETECT%0d read %08h after BEST_BIN %0d of the same record",
+                           how, entry, value, detect_bin_seen[source][entry]));
+        end
+
+        // written at the update, so after the last RE and before the coherent pass
+        if (subframe >= 0 && (detect_eof_count <= subframe || detect_eof_time[subframe] >= latest)) begin
+            fail($sformatf("%s: DETECT%0d read %08h, the record of subframe %0d before its last RE was taken",
+                           how, entry, value, subframe));
+        end
+        passes_done = 0;
+        for (int n = 0; n < detect_pass_count; n++) begin
+            if (detect_pass_time[n] < earliest) begin
+                passes_done = n + 1;
+            end
+        end
+        required = 0;
+        for (int record = 0; record < detect_record_count[entry]; record++) begin
+            if (detect_record_subframes[entry][record] >= 0 && detect_record_subframes[entry][record] < passes_done) begin
+                required = record;
+            end
+        end
+        if (index < required) begin
+            fail($sformatf("%s: DETECT%0d read %08h after the update that wrote %08h",
+                           how, entry, value, detect_records[entry][required]));
+        end
+
+        if (index != seen) begin
+            detect_changes[source]++;
+            detect_bin_seen[source][entry] = 3'd0;
+        end
+        detect_seen[source][entry] = index;
+        if (bin != 3'd0) begin
+            detect_bin_seen[source][entry] = bin;
+        end
+    endfunction
+
+    // One search of the tone. The reads start on a fixed reg_clk edge and
+    // the REs delay clk cycles later, so that a sweep of delay over one read
+    // period moves every cycle of each update under some read.
+    task automatic detect_search(input logic [15:0] levels, input int start_period, input int register_index,
+                                 input int subframes, input int delay);
+        string       where;
+        logic [31:0] result;
+        bit          acknowledged;
+        int          entry;
+        int          turn;
+
+        if (register_index < 0) begin
+            where = $sformatf("DETECT, START_PERIOD %0d, every record in turn, delay %0d", start_period, delay);
+        end
+        else begin
+            where = $sformatf("DETECT, START_PERIOD %0d, record %0d, delay %0d", start_period, register_index, delay);
+        end
+        register_write(ADDRESS_CTRL, CTRL_STOP);
+        for (int poll = 0; ; poll++) begin
+            register_transfer(1'b0, ADDRESS_STATUS, 32'h0, result, acknowledged);
+            if (!result[0]) begin
+                break;
+            end
+            if (poll == 100) begin
+                fail($sformatf("%s: STATUS.BUSY still set, STATUS %08h", where, result));
+                return;
+            end
+        end
+
+        model_detect(levels, start_period, subframes);
+        detect_subframes = subframes;
+        detect_eof_count = 0;
+        detect_pass_count = 0;
+        for (int source = 0; source < 2; source++) begin
+            for (int index = 0; index < 4; index++) begin
+                detect_seen[source][index] = 0;
+                detect_bin_seen[source][index] = 3'd0;
+            end
+        end
+        register_write(ADDRESS_CTRL, CTRL_START);
+
+        @(negedge reg_clk);
+        detect_reading = 1'b1;
+        fork
+            begin
+                repeat (delay) begin
+                    @(negedge clk);
+                end
+                for (int n = 0; n < subframes; n++) begin
+                    for (int k = 0; k < 8; k++) begin
+                        send_re(8'(TONE_I[(k + n) % 8]), 8'(TONE_Q[(k + n) % 8]), {k == 7, k == 0});
+                    end
+                end
+                stop_re();
+                repeat (DETECT_DRAIN) begin
+                    @(negedge clk);
+                end
+                detect_reading = 1'b0;
+            end
+            begin
+                turn = 0;
+                while (detect_reading) begin
+                    entry = register_index < 0 ? turn % 4 : register_index;
+                    turn++;
+                    register_transfer(1'b0, ADDRESS_DETECT + 8'(entry), 32'h0, result, acknowledged);
+                    judge_detect(0, entry, result, raise_time, ack_rise_time, where);
+                    detect_reads++;
+                end
+            end
+        join
+        detect_searches++;
+
+        // settled records
+        for (int index = 0; index < 4; index++) begin
+            register_transfer(1'b0, ADDRESS_DETECT + 8'(index), 32'h0, result, acknowledged);
+            judge_detect(0, index, result, raise_time, ack_rise_time, {where, ", settled"});
+            if (detect_seen[0][index] != detect_record_count[index] - 1) begin
+                fail($sformatf("%s, settled: DETECT%0d read %08h, expected %08h (BEST_BIN aside)", where, index,
+                               result, detect_records[index][detect_record_count[index] - 1]));
+            end
+        end
+        register_check(ADDRESS_SUBFRAME, subframes, 32'hFFFF_FFFF, where);
+    endtask
+
+`ifdef GATE_WINDOW_CHECKS
+    // The register file takes a DETECT read from these lines in one cycle,
+    // and the register port is too slow to sample every cycle, so the RTL
+    // build also judges them at every edge
+    always @(posedge clk) begin
+        if (checks_on && rst_n && detect_reading) begin
+            for (int entry = 0; entry < 4; entry++) begin
+                judge_detect(1, entry, dut.u_regs.detect_info[32 * entry +: 32], $realtime, $realtime,
+                             "DETECT lines of the register file");
+            end
+        end
+    end
+`endif
+
+    task automatic test_detect_read();
+        logic [31:0] result;
+        bit          acknowledged;
+        realtime     first_raise;
+        int          period;
+        string       summary;
+
+        end_search();
+        word_mode = WORDS_ANY;
+        register_transfer(1'b0, ADDRESS_ID, 32'h0, result, acknowledged);
+        detect_bins = result[7:0];
+        register_write(ADDRESS_EVENTS, 32'h0000_00FF);
+        register_write(ADDRESS_LEVELS, 32'h0000_0021);
+        register_write(ADDRESS_BIN_STEP, 32'd3000);
+        for (int index = 0; index < 4; index++) begin
+            register_write(ADDRESS_THRESH + 8'(index), 32'h0);
+        end
+
+        // read period in clk cycles
+        register_transfer(1'b0, ADDRESS_DETECT, 32'h0, result, acknowledged);
+        first_raise = raise_time;
+        register_transfer(1'b0, ADDRESS_DETECT, 32'h0, result, acknowledged);
+        period = int'((raise_time - first_raise) / clk_period_ns) + 1;
+
+        // entry 0 streams in subframes 1, 3 and 7 and not in 5, entry 1 in 5 but not in 3 and 7
+        register_write(ADDRESS_START_PERIOD, 32'd2);
+        for (int register_index = 0; register_index < 2; register_index++) begin
+            for (int delay = 0; delay <= period + 3; delay++) begin
+                detect_search(16'h0021, 2, register_index, 6, delay);
+            end
+        end
+
+        // every subframe streams, and entries 2 and 3 are screen-only
+        end_search();
+        register_write(ADDRESS_START_PERIOD, 32'd1);
+        for (int delay = 0; delay <= period + 3; delay++) begin
+            detect_search(16'h0021, 1, -1, DETECT_SUBFRAMES, delay);
+        end
+        end_search();
+        word_mode = WORDS_NONE;
+
+        summary = $sformatf("DETECT: %0d reads over %0d searches with %0d bins, read period %0d cycles, %0d record changes read",
+                            detect_reads, detect_searches, detect_bins, period, detect_changes[0]);
+`ifdef GATE_WINDOW_CHECKS
+        summary = {summary, $sformatf(", %0d seen on the register file's lines", detect_changes[1])};
+`endif
+        $display("%s", summary);
+    endtask
+
+    // ========================================================================
     // Clock-gate windows
     // ========================================================================
 
@@ -1700,6 +2583,371 @@ module rcb_tb;
 `endif
 
     // ========================================================================
+    // DETECT records and queued best bins
+    // ========================================================================
+
+    // Every search of this run enables levels 2 and 4, so an entry is tested
+    // in the first and the third subframe after its start and never in two
+    // consecutive subframes.
+    localparam [7:0]  RECORD_ADDRESS           = 8'h14;
+    localparam [7:0]  RECORD_MAGNITUDE_ADDRESS = 8'h18;
+    localparam [31:0] RECORD_LEVELS            = 32'h0000_0021;
+    localparam int    RECORD_LENGTH            = 4;
+    localparam real   RECORD_AMPLITUDE         = 100.0;
+    localparam int    SWEEP_SUBFRAMES          = 32;
+    localparam int    SWEEP_DELAYS             = 12;
+
+    // Expected screen state
+    int          screen_start[4];
+    bit          screen_open[4];
+    int          screen_slot[4];
+    int          screen_count[4];
+    int          screen_sum_i[4];
+    int          screen_sum_q[4];
+    bit          screen_slot_taken[2];
+    int          screen_period;
+    int          screen_threshold;
+    int          screen_subframe;
+    int          screen_phase;
+    int          screen_re_i;
+    int          screen_re_q;
+
+    // Expected records, BEST_BIN apart
+    logic [31:0] record_word[4];
+    logic [23:0] record_magnitude[4];
+    logic [2:0]  record_bin[4];
+    bit          record_bin_due[4];
+    int          record_stream;
+    int          record_owed[$];
+    bit          record_stream_ended;
+
+    function automatic int screen_magnitude(input int x, input int y);
+        int larger;
+        int smaller;
+        larger = x < 0 ? -x : x;
+        smaller = y < 0 ? -y : y;
+        if (smaller > larger) begin
+            smaller = larger;
+            larger = y < 0 ? -y : y;
+        end
+        return larger + ((3 * smaller + 4) >>> 3);
+    endfunction
+
+    function automatic logic [31:0] record_expected(input int entry);
+        return record_word[entry] | (record_bin_due[entry] ? {11'd0, record_bin[entry], 18'd0} : 32'd0);
+    endfunction
+
+    task automatic record_start(input int period, input logic [31:0] bin_step, input int threshold);
+        end_search();
+        register_write(ADDRESS_EVENTS, 32'h0000_00FF);
+        register_write(ADDRESS_LEVELS, RECORD_LEVELS);
+        register_write(ADDRESS_START_PERIOD, period);
+        register_write(ADDRESS_BIN_STEP, bin_step);
+        register_write(ADDRESS_THRESH, threshold);
+        register_write(ADDRESS_THRESH + 8'd1, threshold);
+        register_write(ADDRESS_CTRL, CTRL_START);
+
+        screen_period = period;
+        screen_threshold = threshold;
+        screen_subframe = 0;
+        screen_phase = 0;
+        screen_slot_taken = '{1'b0, 1'b0};
+        for (int entry = 0; entry < 4; entry++) begin
+            screen_open[entry] = 1'b0;
+            record_word[entry] = 32'h0;
+            record_magnitude[entry] = 24'h0;
+            record_bin[entry] = 3'd0;
+            record_bin_due[entry] = 1'b0;
+        end
+        record_stream = -1;
+        record_stream_ended = 1'b0;
+        record_owed.delete();
+    endtask
+
+    // Expected screen update of one subframe
+    task automatic record_update(input int difference_i, input int difference_q, input logic [2:0] best_bin);
+        int level[4];
+        int value[4];
+        bit passing[4];
+        bit releasing[4];
+        int chosen;
+        int n;
+
+        n = screen_subframe;
+        record_pass_ended();
+
+        // sums and level tests
+        for (int entry = 0; entry < 4; entry++) begin
+            level[entry] = -1;
+            value[entry] = 0;
+            passing[entry] = 1'b0;
+            releasing[entry] = 1'b0;
+            if (screen_open[entry] && screen_start[entry] < n) begin
+                screen_sum_i[entry] += difference_i;
+                screen_sum_q[entry] += difference_q;
+                screen_count[entry]++;
+                if (screen_count[entry] == 1) begin
+                    level[entry] = 0;
+                end
+                else if (screen_count[entry] == 3) begin
+                    level[entry] = 1;
+                    releasing[entry] = 1'b1;
+                end
+                if (level[entry] >= 0) begin
+                    value[entry] = screen_magnitude(screen_sum_i[entry], screen_sum_q[entry]);
+                    passing[entry] = value[entry] >= screen_threshold;
+                end
+            end
+        end
+
+        // stream choice
+        chosen = -1;
+        for (int entry = 0; entry < 4; entry++) begin
+            if (passing[entry] && screen_slot[entry] >= 0
+                && (chosen < 0 || value[entry] > value[chosen]
+                    || (value[entry] == value[chosen] && screen_slot[entry] < screen_slot[chosen]))) begin
+                chosen = entry;
+            end
+        end
+
+        // records
+        for (int entry = 0; entry < 4; entry++) begin
+            if (passing[entry]) begin
+                record_word[entry] = {chosen == entry, screen_slot[entry] == 1, screen_slot[entry] >= 0, 1'b1,
+                                      7'd0, 3'd0, level[entry][1:0], n[15:0]};
+                record_magnitude[entry] = value[entry][23:0];
+                record_bin[entry] = chosen == entry ? best_bin : 3'd0;
+                record_bin_due[entry] = 1'b0;
+            end
+        end
+        record_stream = chosen;
+        record_stream_ended = 1'b0;
+
+        // start candidate, then the releases at the end of the subframe
+        if (n % screen_period == 0) begin
+            for (int entry = 0; entry < 4; entry++) begin
+                if (!screen_open[entry]) begin
+                    screen_open[entry] = 1'b1;
+                    screen_start[entry] = n;
+                    screen_count[entry] = 0;
+                    screen_sum_i[entry] = 0;
+                    screen_sum_q[entry] = 0;
+                    screen_slot[entry] = !screen_slot_taken[0] ? 0 : !screen_slot_taken[1] ? 1 : -1;
+                    if (screen_slot[entry] >= 0) begin
+                        screen_slot_taken[screen_slot[entry]] = 1'b1;
+                    end
+                    break;
+                end
+            end
+        end
+        for (int entry = 0; entry < 4; entry++) begin
+            if (releasing[entry]) begin
+                screen_open[entry] = 1'b0;
+                if (screen_slot[entry] >= 0) begin
+                    screen_slot_taken[screen_slot[entry]] = 1'b0;
+                end
+            end
+        end
+        screen_subframe++;
+    endtask
+
+    // Every RE of a subframe has one value, turned by phase_step from the
+    // subframe before. re_valid stays high on the last RE for the caller.
+    task automatic record_subframe(input int phase_step, input logic [2:0] best_bin);
+        int  previous_i;
+        int  previous_q;
+        int  product_i;
+        int  product_q;
+        real angle;
+
+        previous_i = screen_re_i;
+        previous_q = screen_re_q;
+        screen_phase = (screen_phase + phase_step) & 32'hFFFF;
+        angle = 2.0 * 3.14159265358979 * real'(screen_phase) / 65536.0;
+        screen_re_i = int'(RECORD_AMPLITUDE * $cos(angle));
+        screen_re_q = int'(RECORD_AMPLITUDE * $sin(angle));
+        for (int index = 0; index < RECORD_LENGTH; index++) begin
+            send_re(screen_re_i[7:0], screen_re_q[7:0], {index == RECORD_LENGTH - 1, index == 0});
+        end
+
+        product_i = screen_re_i * previous_i + screen_re_q * previous_q;
+        product_q = screen_re_q * previous_i - screen_re_i * previous_q;
+        record_update((RECORD_LENGTH * product_i + 256) >>> 9, (RECORD_LENGTH * product_q + 256) >>> 9, best_bin);
+    endtask
+
+    task automatic record_check(input string where);
+        logic [31:0] result;
+        logic [31:0] expected;
+        bit          acknowledged;
+        for (int entry = 0; entry < 4; entry++) begin
+            expected = record_expected(entry);
+            register_transfer(1'b0, RECORD_ADDRESS + entry[7:0], 32'h0, result, acknowledged);
+            if (result !== expected) begin
+                fail($sformatf("%s: DETECT%0d read %08h, expected %08h", where, entry, result, expected));
+            end
+            register_check(RECORD_MAGNITUDE_ADDRESS + entry[7:0], {8'd0, record_magnitude[entry]}, 32'hFFFF_FFFF, where);
+        end
+    endtask
+
+    // The read is offered delay cycles after the last RE, so that over the
+    // sweep the core takes it in each cycle of the update. In any cycle the
+    // record must read whole, as before the update or as after it with
+    // BEST_BIN still 0, since its coherent pass has not ended.
+    task automatic record_probe(input int entry, input int delay, input logic [31:0] previous, input string where);
+        logic [31:0] result;
+        bit          acknowledged;
+        stop_re();
+        repeat (delay) begin
+            @(negedge clk);
+        end
+        register_transfer(1'b0, RECORD_ADDRESS + entry[7:0], 32'h0, result, acknowledged);
+        if (result !== previous && result !== record_word[entry]) begin
+            fail($sformatf("%s: DETECT%0d read %08h during the update, neither %08h before it nor %08h after it",
+                           where, entry, result, previous, record_word[entry]));
+        end
+    endtask
+
+    // BEST_BIN is written when the pass's stream starts. While cmb_ready is
+    // held the streams queue behind the one on the port, which starts at once
+    // only when none is owed.
+    task automatic record_pass_ended();
+        if (record_stream >= 0 && !record_stream_ended) begin
+            record_stream_ended = 1'b1;
+            if (!ready_held) begin
+                record_bin_due[record_stream] = 1'b1;
+            end
+            else begin
+                if (record_owed.size() == 0) begin
+                    record_bin_due[record_stream] = 1'b1;
+                end
+                record_owed.push_back(record_stream);
+            end
+        end
+    endtask
+
+    task automatic record_settle(input string where);
+        settle();
+        record_pass_ended();
+        record_check(where);
+    endtask
+
+    task automatic record_wait(input logic [2:0] phase, input string where);
+        stop_re();
+        while (clk_cycle < last_accept_cycle + SETTLE_CYCLES) begin
+            @(negedge clk);
+        end
+        wait_phase(phase, where);
+    endtask
+
+    // cmb_ready rises until the oldest stream has been taken
+    task automatic record_release(input string where);
+        int target;
+        target = words_taken + RECORD_LENGTH;
+        ready_held = 1'b0;
+        for (int cycle = 0; words_taken < target; cycle++) begin
+            if (cycle == SETTLE_LIMIT) begin
+                fail($sformatf("%s: held stream not taken", where));
+                return;
+            end
+            @(negedge clk);
+        end
+        ready_held = 1'b1;
+        void'(record_owed.pop_front());
+        if (record_owed.size() != 0) begin
+            record_bin_due[record_owed[0]] = 1'b1;
+        end
+    endtask
+
+    // One rotation throughout, so the centre bin is best in every stream.
+    // Entry 0 passes in odd subframes and entry 1 in even ones, each with
+    // the stream, and the probe reads the one that changes.
+    task automatic record_sweep();
+        int          entry;
+        logic [31:0] previous;
+        string       where;
+        record_start(1, 32'h0000_0800, 64);
+        for (int n = 0; n < SWEEP_SUBFRAMES; n++) begin
+            where = $sformatf("sweep, subframe %0d", n);
+            entry = n % 2 == 1 ? 0 : 1;
+            previous = record_expected(entry);
+            record_subframe(4096, 3'd1);
+            record_probe(entry, n % SWEEP_DELAYS, previous, where);
+            record_settle(where);
+        end
+    endtask
+
+    // Entry 0 passes level 2 in subframe 1 with the stream and level 4 in
+    // subframe 3, where entry 1 passes level 2 with a larger magnitude and
+    // takes it. Entry 1 keeps the stream at its level 4 in subframe 5.
+    task automatic record_variants();
+        // phase steps in 1/65536 turn, and the best bin of each stream from the reference model
+        int          phase_steps[6] = '{0, -2048, -18432, 20480, -28672, -28672};
+        logic [2:0]  best_bins[6]  = '{3'd0, 3'd1, 3'd0, 3'd1, 3'd0, 3'd2};
+        string       where;
+        record_start(2, 32'h0000_1000, 32);
+        for (int n = 0; n < 6; n++) begin
+            where = $sformatf("variants, subframe %0d", n);
+            record_subframe(phase_steps[n], best_bins[n]);
+            record_settle(where);
+
+            // The expectation must follow the scenario, or a variant goes untested
+            if ((n == 3 && (record_word[0] !== 32'h3001_0003 || record_stream != 1))
+                || (n == 5 && (record_word[1] !== 32'hF001_0005 || record_stream != 1))) begin
+                fail({where, ": expected records differ from the scenario"});
+            end
+        end
+    endtask
+
+    // cmb_ready holds every stream, so the stream of subframe n-1 is still on
+    // the port when the update of subframe n+1 has chosen its own and two
+    // best bins are owed. Each stream is then taken alone.
+    task automatic record_held_streams();
+        // phase steps in 1/65536 turn, and the best bin of each stream from the reference model
+        int          phase_steps[6] = '{0, -14336, 0, -8192, 16384, -8192};
+        logic [2:0]  best_bins[6]  = '{3'd0, 3'd1, 3'd2, 3'd1, 3'd2, 3'd1};
+        string       where;
+        record_start(1, 32'h0000_1000, 64);
+        ready_held = 1'b1;
+        for (int n = 0; n < 6; n++) begin
+            where = $sformatf("held streams, subframe %0d", n);
+            record_subframe(phase_steps[n], best_bins[n]);
+            if (n < 3) begin
+                record_wait(3'd1, where);
+                record_pass_ended();
+                record_check(where);
+            end
+            else begin
+                record_wait(3'd5, where);
+                record_check(where);
+                record_release(where);
+                wait_phase(3'd1, where);
+                repeat (SETTLE_CYCLES) begin
+                    @(negedge clk);
+                end
+                record_pass_ended();
+                record_check({where, ", one stream released"});
+            end
+        end
+        ready_held = 1'b0;
+        foreach (record_owed[index]) begin
+            record_bin_due[record_owed[index]] = 1'b1;
+        end
+        record_owed.delete();
+        record_settle("held streams, all released");
+    endtask
+
+    task automatic test_detect_queue();
+        word_mode = WORDS_ANY;
+        screen_re_i = 0;
+        screen_re_q = 0;
+        record_sweep();
+        record_variants();
+        record_held_streams();
+        end_search();
+        word_mode = WORDS_NONE;
+    endtask
+
+    // ========================================================================
     // Runs
     // ========================================================================
 
@@ -1756,6 +3004,27 @@ module rcb_tb;
         irq_enable_known = 1'b1;
         abort_traffic = 1'b0;
         input_gaps = 1'b0;
+        plan_go = 1'b0;
+        plan_done = 1'b0;
+        plan_edge = -1;
+        plan_taken_edge = -1;
+        plan_fillers = 0;
+        res_taken = 0;
+        ended_watch = 1'b0;
+        ready_before = 1'b0;
+        ready_fall_edge = -1;
+        stop_edge_phase = -1;
+        stop_edge_latency = 0;
+        stops_right_after = 0;
+        detect_reading = 1'b0;
+        detect_reads = 0;
+        detect_searches = 0;
+        detect_changes = '{0, 0};
+        detect_subframes = 0;
+        detect_bins = BUILT_BINS;
+        detect_eof_count = 0;
+        detect_pass_count = 0;
+        detect_ready_before = 1'b0;
 
         // plusargs
         if (!$value$plusargs("test=%s", test_name)) begin
@@ -1832,6 +3101,15 @@ module rcb_tb;
             end
             "reset_both": begin
                 test_reset_both();
+            end
+            "stop_after_end": begin
+                test_stop_after_end();
+            end
+            "detect_read": begin
+                test_detect_read();
+            end
+            "detect_queue": begin
+                test_detect_queue();
             end
             default: begin
                 fail({"unknown test ", test_name});
