@@ -52,7 +52,7 @@ source flow/rcb_$mode.sdc
 puts "SDC END"
 
 sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+check_setup -verbose -no_input_delay -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set text [sta::redirect_string_end]
 set count 0
 regexp {There (?:is|are) (\d+) unconstrained endpoints?} \$text -> count
@@ -60,6 +60,19 @@ puts "FINDING unconstrained_endpoints \$count"
 set count 0
 regexp {There (?:is|are) (\d+) unclocked register} \$text -> count
 puts "FINDING unclocked_registers \$count"
+
+# An input without a delay reaches no unconstrained endpoint when its
+# registers are timed from other inputs, so the inputs are counted apart.
+# Only the two asynchronous resets may lack one.
+set count 0
+if {[regexp {There (?:is|are) \d+ input ports? missing set_input_delay\.\n((?:  \S+\n?)*)} \$text -> names]} {
+    foreach name \$names {
+        if {\$name ni {rst_n reg_rst_n}} {
+            incr count
+        }
+    }
+}
+puts "FINDING inputs_without_delay \$count"
 puts "FINDING check_setup_warnings [regexp -all {Warning:} \$text]"
 puts \$text
 
@@ -97,7 +110,7 @@ EOF
     echo "$mode: $unmatched SDC names match nothing"
     [ "$unmatched" -eq 0 ] || fail "$mode: SDC names match nothing, see $log"
 
-    for finding in unconstrained_endpoints unclocked_registers placement_errors unconnected_supply_pins grid_VDD grid_VSS; do
+    for finding in unconstrained_endpoints unclocked_registers inputs_without_delay placement_errors unconnected_supply_pins grid_VDD grid_VSS; do
         value=$(awk -v key="$finding" '$1 == "FINDING" && $2 == key {print $3}' "$log")
         if [ -z "$value" ]; then
             fail "$mode: no $finding line in $log"
