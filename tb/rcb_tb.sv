@@ -1640,6 +1640,25 @@ module rcb_tb;
         end
     endtask
 
+    // The discard's re_eof is taken after_eof edges before the edge at which
+    // the next STOP acts, as timed by calibrate_stop. That edge is known
+    // four edges ahead at the earliest, so after_eof is at most 3.
+    task automatic place_discard_end(input int raised_before, input int after_eof);
+        wait (requests_raised != raised_before);
+        if (stop_edge_phase < 0) begin
+            plan_edge = clk_cycle + 8 - after_eof;
+            return;
+        end
+        repeat (stop_edge_phase + 1) begin
+            @(posedge reg_clk);
+        end
+        #0.001;
+        plan_edge = clk_cycle + stop_edge_latency - after_eof;
+        if (plan_edge <= clk_cycle) begin
+            fail($sformatf("STOP at the end of a discard: re_eof+%0d cannot be placed", after_eof));
+        end
+    endtask
+
     task automatic arm_after_held(input string where);
         wait (plan_taken_edge >= 0);
         while (clk_cycle < plan_taken_edge + 2) begin
@@ -1657,7 +1676,7 @@ module rcb_tb;
     // and 3 of the pattern. Once the search has ended, the intake holds RE 0
     // of tag 2, and a STOP must leave it there: the next search must take
     // tags 2 and 3 as its subframes 0 and 1.
-    task automatic stop_after_end(input end_kind_t kind, input int length, input int eof_offset);
+    task automatic stop_after_end(input end_kind_t kind, input int length, input int after_eof);
         string       where;
         int          words_before;
         int          taken_before;
@@ -1665,7 +1684,6 @@ module rcb_tb;
         int          planned;
         int          planned_held;
         int          raised_before;
-        int          after_eof;
         string       label;
         logic [31:0] events;
         logic [2:0]  cause;
@@ -1678,7 +1696,7 @@ module rcb_tb;
                 where = $sformatf("second STOP, N = %0d", length);
             end
             default: begin
-                where = $sformatf("STOP at the end of a discard, re_eof %0d edges after the request", eof_offset);
+                where = $sformatf("STOP at the end of a discard, %0d edges after the re_eof", after_eof);
             end
         endcase
 
@@ -1768,33 +1786,31 @@ module rcb_tb;
                         fork
                             register_write(ADDRESS_CTRL, CTRL_STOP);
                             begin
-                                wait (requests_raised != raised_before);
-                                plan_edge = clk_cycle + eof_offset;
-                            end
-                            begin
-                                time_request(raised_before);
-                                if (stop_edge_phase >= 0) begin
-                                    after_eof = int'(request_edges[stop_edge_phase] + stop_edge_latency - plan_edge);
-                                    if (after_eof <= 0) begin
-                                        label = "during the discard";
-                                    end
-                                    else if (after_eof == 1) begin
-                                        label = "at the edge that takes the held RE";
-                                    end
-                                    else if (after_eof == 2) begin
-                                        label = "at the first edge after the held RE";
-                                        stops_right_after++;
-                                    end
-                                    else begin
-                                        label = "later";
-                                    end
-                                    $display("%s: STOP acts %0d edges after the re_eof, %s", where, after_eof, label);
+                                place_discard_end(raised_before, after_eof);
+                                if (stop_edge_phase < 0) begin
+                                    label = "not timed";
                                 end
+                                else if (after_eof <= 0) begin
+                                    label = "during the discard";
+                                end
+                                else if (after_eof == 1) begin
+                                    label = "at the edge that takes the held RE";
+                                end
+                                else if (after_eof == 2) begin
+                                    label = "at the first edge after the held RE";
+                                end
+                                else begin
+                                    label = "later";
+                                end
+                                $display("%s: STOP acts %s", where, label);
                             end
                             arm_after_held(where);
                         join
-                        if (ready_fall_edge != plan_taken_edge + 1) begin
-                            $display("%s: re_ready fell at re_eof+%0d", where, ready_fall_edge - plan_taken_edge);
+                        if (plan_taken_edge != plan_edge) begin
+                            fail($sformatf("%s: re_eof taken %0d edges late", where, plan_taken_edge - plan_edge));
+                        end
+                        if (stop_edge_phase >= 0 && after_eof == 2) begin
+                            stops_right_after++;
                         end
                     end
                 endcase
@@ -1872,8 +1888,8 @@ module rcb_tb;
         // The write is performed at an edge that the port cannot place
         // exactly, so the discard's re_eof is moved past it one edge at a time
         stops_right_after = 0;
-        for (int offset = 11; offset >= 3; offset--) begin
-            stop_after_end(END_BY_ERROR_DISCARD, 4, offset);
+        for (int after_eof = -3; after_eof <= 3; after_eof++) begin
+            stop_after_end(END_BY_ERROR_DISCARD, 4, after_eof);
         end
         if (stop_edge_phase >= 0 && stops_right_after == 0) begin
             fail("STOP at the end of a discard: no STOP of the sweep acted at the first edge after the held RE");
