@@ -83,6 +83,29 @@ coherent pass that owes a stream ends.
                        requests
    ==================  =====================================================================
 
+Sign-off takes twelve runs at most in design.json, so three further runs of
+the same testbench stand in the ``[[extra_bench]]`` list of
+``signoff/rcb.toml``. Sign-off counts them for coverage and mutants, except
+at a release, and ``make bench-extra``, a step of ``make test``, runs them.
+They do not run on the netlists or in the gate-window build.
+
+.. table:: Further testbench runs
+
+   ==================  =====================================================================
+   Run                 Checks
+   ==================  =====================================================================
+   stop_after_end      STOP after a framing error and after a STOP, with the last stream
+                       held back by ``cmb_ready`` and an RE held; a STOP swept around the
+                       end of a discard; ``re_ready``, the REs discarded and the first RE of
+                       the next search
+   detect_read         ``DETECT`` read back to back across updates, the first read swept
+                       over every cycle of the update; each value is the old record or
+                       the new one
+   detect_queue        Records under queued best bins: the changing record read in each
+                       cycle of the update, streamed and unstreamed passes of one entry,
+                       and streams held by ``cmb_ready`` with two best bins owed
+   ==================  =====================================================================
+
 4. Gate-level checks
 ====================
 
