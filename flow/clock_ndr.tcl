@@ -15,8 +15,15 @@ create_ndr -name RCB_CLOCK_2S \
   -spacing {Metal1 *1 Metal2:Metal5 *2 TopMetal1 *1 TopMetal2 *1} \
   -width {*1}
 
+# The padding chains of the port registers stand together at the root, so
+# their nets are a few microns long and gain nothing from the spacing.
+# Stacked in one global-route cell with the rule, they made the global
+# router stop with GRT-0228 on an edge whose usage had wrapped below zero.
 proc rcb_is_clock_driver {iterm} {
   set inst [$iterm getInst]
+  if {[string match delaybuf_port* [$inst getName]]} {
+    return 0
+  }
   if {[regexp {^(clkbuf|clkload|delaybuf|clk_macro_buf)} [$inst getName]]} {
     return 1
   }
