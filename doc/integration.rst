@@ -15,18 +15,18 @@ one supply pair (``VDD``, ``VSS``), two clocks that are asynchronous to each
 other, and a functional and a scan shift mode. Signals are routed on Metal1
 to Metal5 and TopMetal1, and TopMetal2 is left to the chip.
 
-Every figure that was measured on a layout comes from run c14, a
-``make signoff`` of a clean checkout of commit e535f25, and each table of
+Every figure that was measured on a layout comes from run c16, a
+``make signoff`` of a clean checkout of commit 9a77f37, and each table of
 such figures names its run. The outline of that layout is given below.
 
-.. table:: Outline, run c14
+.. table:: Outline, run c16
 
    ===========  ==========================  =====
    Item         Value                       Run
    ===========  ==========================  =====
-   Die          1,887.20 x 1,263.62 um      c14
-   Core         1,867.20 x 1,243.62 um      c14
-   Margin       10 um on each side          c14
+   Die          1,887.20 x 1,263.62 um      c16
+   Core         1,867.20 x 1,243.62 um      c16
+   Margin       10 um on each side          c16
    ===========  ==========================  =====
 
 1. Delivery
@@ -150,25 +150,25 @@ The chip must allow for the points below, which the models do not carry.
 
 The ports, their directions and their functions are listed in section 1 of
 the Cullera-RCB Ports and Registers document. Each interface has its own
-edge, and the signal pins of run c14 lie on the edges as given below. The
+edge, and the signal pins of run c16 lie on the edges as given below. The
 span runs between the centres of the outermost pins of a group, along the
 edge (y on the west and east edges, x on the south edge, from the lower
 left corner of the die).
 
-.. table:: Signal pins by group, final layout of run c14
+.. table:: Signal pins by group, final layout of run c16
 
    ===================  =====  =====  ======  ===========  ====================  =====
    Group                Pins   Edge   Layer   Pin (um)     Span (um)             Run
    ===================  =====  =====  ======  ===========  ====================  =====
-   ``re_*``             20     West   Metal3  0.72 x 0.20  436.38 to 495.18      c14
-   ``cmb_*``            36     East   Metal3  0.72 x 0.20  578.34 to 690.06      c14
-   ``reg_*`` inputs     42     South  Metal2  0.20 x 0.72  947.04 to 1,003.68    c14
-   ``clk``              1      South  Metal2  0.20 x 0.72  1,007.52              c14
-   ``reg_clk``          1      South  Metal2  0.20 x 0.72  1,006.56              c14
-   ``rst_n``            1      South  Metal2  0.20 x 0.72  1,004.64              c14
-   ``reg_rst_n``        1      South  Metal2  0.20 x 0.72  1,005.60              c14
-   ``reg_*`` outputs    34     South  Metal2  0.20 x 0.72  1,020.00 to 1,076.64  c14
-   ``scan_*``           18     South  Metal2  0.20 x 0.72  104.16 to 132.00      c14
+   ``re_*``             20     West   Metal3  0.72 x 0.20  417.90 to 493.50      c16
+   ``cmb_*``            36     East   Metal3  0.72 x 0.20  575.82 to 690.06      c16
+   ``reg_*`` inputs     42     South  Metal2  0.20 x 0.72  947.04 to 1,003.68    c16
+   ``clk``              1      South  Metal2  0.20 x 0.72  1,006.56              c16
+   ``reg_clk``          1      South  Metal2  0.20 x 0.72  1,007.52              c16
+   ``rst_n``            1      South  Metal2  0.20 x 0.72  1,004.64              c16
+   ``reg_rst_n``        1      South  Metal2  0.20 x 0.72  1,005.60              c16
+   ``reg_*`` outputs    34     South  Metal2  0.20 x 0.72  1,020.00 to 1,076.64  c16
+   ``scan_*``           18     South  Metal2  0.20 x 0.72  59.04 to 132.00       c16
    ===================  =====  =====  ======  ===========  ====================  =====
 
 Each signal pin is a rectangle that touches the die edge. The register
@@ -206,16 +206,16 @@ given in the table.
    ==========  ==========  ==========  ============  ==========================================
 
 The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are both tied to ``VDD`` inside
-the block, and ``VSS!`` to ``VSS``. The supply pins of run c14 are placed as
+the block, and ``VSS!`` to ``VSS``. The supply pins of run c16 are placed as
 given below. Each x is the left edge of a strap.
 
-.. table:: TopMetal1 supply pins, final layout of run c14
+.. table:: TopMetal1 supply pins, final layout of run c16
 
    =====  =======  ===========  ==========  ===========  ===================  =====
    Net    Straps   First x      Last x      Pitch (um)   Common y extent      Run
    =====  =======  ===========  ==========  ===========  ===================  =====
-   VDD    25       60.38        1,874.78    75.6         11.12 to 1,251.40    c14
-   VSS    25       22.58        1,836.98    75.6         11.12 to 1,251.40    c14
+   VDD    25       60.38        1,874.78    75.6         11.12 to 1,251.40    c16
+   VSS    25       22.58        1,836.98    75.6         11.12 to 1,251.40    c16
    =====  =======  ===========  ==========  ===========  ===================  =====
 
 The chip feeds the block from horizontal TopMetal2 straps, through TopVia2
@@ -237,24 +237,24 @@ figures below are the drop inside the block alone. The drop along the
 TopMetal1 straps between the chip's crossings, in TopVia2 and in the chip's
 own grid is not in them and must come out of the chip's share of the 3%.
 
-.. table:: Static IR drop of the block, sign-off check ir, run c14
+.. table:: Static IR drop of the block, sign-off check ir, run c16
 
    =====  ==================  ==========  ===========  ============  ======================  =====
    Rail   Worst drop (mV)     Of 1.2 V    Limit        Average (mV)  Worst place (um)        Run
    =====  ==================  ==========  ===========  ============  ======================  =====
-   VDD    0.431               0.036%      3%           0.079         848.60, 998.37          c14
-   VSS    1.899               0.158%      3%           0.083         24.20, 502.53           c14
+   VDD    0.424               0.035%      3%           0.0770        795.84, 415.80          c16
+   VSS    1.856               0.155%      3%           0.0815        24.20, 502.53           c16
    =====  ==================  ==========  ===========  ============  ======================  =====
 
 The power behind these figures is given below.
 
-.. table:: Power of the IR analysis, sign-off check power, run c14
+.. table:: Power of the IR analysis, sign-off check power, run c16
 
    ==================================  ==========  =====
    Figure                              Value       Run
    ==================================  ==========  =====
-   Total power, workload run, typical  26.0 mW     c14
-   Of which SRAM macros (estimate)     13.6 mW     c14
+   Total power, workload run, typical  25.9 mW     c16
+   Of which SRAM macros (estimate)     13.6 mW     c16
    ==================================  ==========  =====
 
 5. Clocks
@@ -281,17 +281,17 @@ at most 8 at every level. ``reg_clk`` drives a small tree at the south
 window. The insertion delay is the mean clock arrival at the register
 clock pins, midway between early and late, with clock gates and macros
 left out. The port budgets of section 6 count from it, and the chip
-balances its own tree against it. The figures of run c14 are given below.
+balances its own tree against it. The figures of run c16 are given below.
 
-.. table:: Clock trees in the functional mode, make clock-report, run c14
+.. table:: Clock trees in the functional mode, make clock-report, run c16
 
    ======  =========  =========  ==============  ==============  ==============  ===========  =====
    Corner  Clock      Registers  Smallest (ns)   Insertion (ns)  Largest (ns)    Spread (ns)  Run
    ======  =========  =========  ==============  ==============  ==============  ===========  =====
-   slow    clk        4,262      0.624           2.511           3.114           2.490        c14
-   slow    reg_clk    76         0.446           0.798           0.876           0.431        c14
-   fast    clk        4,262      0.248           0.981           1.216           0.968        c14
-   fast    reg_clk    76         0.186           0.329           0.358           0.173        c14
+   slow    clk        4,366      0.584           2.494           3.153           2.570        c16
+   slow    reg_clk    76         0.431           0.790           0.871           0.440        c16
+   fast    clk        4,366      0.237           0.978           1.235           0.998        c16
+   fast    reg_clk    76         0.179           0.326           0.358           0.179        c16
    ======  =========  =========  ==============  ==============  ==============  ===========  =====
 
 5.2 SRAM clocks
@@ -305,19 +305,19 @@ buffer beside its pins, fed from the trunk net whose arrival lies ahead of
 the registers' mean arrival by at least the required lead. The lead lies
 inside the block and the timing models already contain it, so the chip
 does nothing for it. The lead is the clk insertion delay less the latency
-at the macro's clock pin, and the figures of run c14 are given below.
+at the macro's clock pin, and the figures of run c16 are given below.
 
-.. table:: SRAM clock lead, make clock-report, run c14
+.. table:: SRAM clock lead, make clock-report, run c16
 
    ==========================================  ==========  =========  ==========  =========  =====
    Macro clock pin                             Slow (ns)   Slow lead  Fast (ns)   Fast lead  Run
    ==========================================  ==========  =========  ==========  =========  =====
    Required lead                                           0.80                   0.35
-   ``g_bin[0].u_bin/u_bank/u_macro/A_CLK``     1.151       1.360      0.453       0.529      c14
-   ``g_bin[1].u_bin/u_bank/u_macro/A_CLK``     1.311       1.200      0.496       0.485      c14
-   ``g_bin[2].u_bin/u_bank/u_macro/A_CLK``     1.194       1.317      0.470       0.512      c14
-   ``u_buffer/u_sram/A_CLK``                   1.196       1.315      0.470       0.512      c14
-   ``u_buffer/u_sram/B_CLK``                   1.196       1.315      0.470       0.512      c14
+   ``g_bin[0].u_bin/u_bank/u_macro/A_CLK``     1.206       1.289      0.483       0.495      c16
+   ``g_bin[1].u_bin/u_bank/u_macro/A_CLK``     1.194       1.301      0.474       0.504      c16
+   ``g_bin[2].u_bin/u_bank/u_macro/A_CLK``     1.164       1.331      0.452       0.526      c16
+   ``u_buffer/u_sram/A_CLK``                   1.242       1.252      0.483       0.495      c16
+   ``u_buffer/u_sram/B_CLK``                   1.243       1.252      0.484       0.495      c16
    ==========================================  ==========  =========  ==========  =========  =====
 
 The slow and fast columns give the latency at the macro's clock pin. The
@@ -362,25 +362,25 @@ its sign-off covered.
 
 At the chip the budgets are met against the clock edge at the block's
 clock pin, which reaches the registers one insertion delay later. For run
-c14 the functional budgets translate as given below. An input must arrive
+c16 the functional budgets translate as given below. An input must arrive
 no later than the figure given and must not change earlier than the
 insertion delay of its clock. An output is valid at the pin no later than
 the figure given, after the clock edge that launched it, and the chip must
 capture it by the next edge at the block's registers.
 
-.. table:: Functional budgets against the edge at the clock pin, run c14
+.. table:: Functional budgets against the edge at the clock pin, run c16
 
    ===========================================  ==========  ==========  =====
    Figure (ns after the edge at the clock pin)  Slow        Fast        Run
    ===========================================  ==========  ==========  =====
-   ``re_*`` inputs, latest arrival              6.011       4.481       c14
-   ``cmb_ready``, latest arrival                6.811       5.281       c14
-   ``reg_*`` inputs, latest arrival             9.798       9.329       c14
-   ``clk`` inputs, earliest change              2.511       0.981       c14
-   ``reg_clk`` inputs, earliest change          0.798       0.329       c14
-   ``re_ready``, valid by                       7.706       6.176       c14
-   ``cmb_*`` outputs, valid by                  6.906       5.376       c14
-   ``reg_*`` outputs, valid by                  11.798      11.329      c14
+   ``re_*`` inputs, latest arrival              5.994       4.478       c16
+   ``cmb_ready``, latest arrival                6.794       5.278       c16
+   ``reg_*`` inputs, latest arrival             9.790       9.326       c16
+   ``clk`` inputs, earliest change              2.494       0.978       c16
+   ``reg_clk`` inputs, earliest change          0.790       0.326       c16
+   ``re_ready``, valid by                       7.689       6.173       c16
+   ``cmb_*`` outputs, valid by                  6.889       5.373       c16
+   ``reg_*`` outputs, valid by                  11.790      11.326      c16
    ===========================================  ==========  ==========  =====
 
 An input figure is the budget plus the insertion delay of section 5.1. An
@@ -452,16 +452,16 @@ is the test enable of every clock gate and selects the scan input of every
 flop. In the shift mode both clocks must come from one tester source at one
 phase, because one chain passes from ``clk`` flops to ``reg_clk`` flops.
 Every data port then has a 10 ns budget against its clock. The chains of
-run c14 are given below.
+run c16 are given below.
 
-.. table:: Scan chains, final layout of run c14
+.. table:: Scan chains, final layout of run c16
 
    ======  =====================================================  ======  =====
    Chain   Contents, from ``scan_in`` to ``scan_out``             Flops   Run
    ======  =====================================================  ======  =====
-   0       ``clk`` flops                                          543     c14
-   1 to 6  ``clk`` flops                                          542     c14
-   7       466 ``clk`` flops, lockup latch, 76 ``reg_clk`` flops  542     c14
+   0       ``clk`` flops                                          556     c16
+   1 to 6  ``clk`` flops                                          555     c16
+   7       479 ``clk`` flops, lockup latch, 76 ``reg_clk`` flops  555     c16
    ======  =====================================================  ======  =====
 
 The lockup latch is an ``sg13g2_dllrq_1`` clocked by ``clk`` and open while
@@ -470,14 +470,14 @@ the last ``clk`` flop launched half a shift period earlier. ``scan_out[7]``
 changes on ``reg_clk`` and the other scan outputs on ``clk``. The shift
 simulation of every chain through the final netlist is given below.
 
-.. table:: Shift simulation, make scan-sim, run c14
+.. table:: Shift simulation, make scan-sim, run c16
 
    ==============================  ===================  =====
    Figure                          Value                Run
    ==============================  ===================  =====
-   Chains found and in order       8 of 8               c14
-   Shift cycles                    1,182                c14
-   Verdict                         SCAN SIM PASS        c14
+   Chains found and in order       8 of 8               c16
+   Shift cycles                    1,208                c16
+   Verdict                         SCAN SIM PASS        c16
    ==============================  ===================  =====
 
 9. Keep-outs and power
@@ -489,17 +489,17 @@ simulation of every chain through the final netlist is given below.
 The keep-outs and rules that the chip must observe over the block are
 given below.
 
-.. table:: Keep-outs and rules over the block, run c14
+.. table:: Keep-outs and rules over the block, run c16
 
    ======================  ===========================================================  =====
    Layer                   Rule                                                         Run
    ======================  ===========================================================  =====
-   Metal1 to TopMetal1     Obstructed in the abstract over the full width from          c14
+   Metal1 to TopMetal1     Obstructed in the abstract over the full width from          c16
                            y = 0 to 1,251.81 um. The chip routes none of these
                            layers there
-   Metal1 to TopMetal1     The strip from y = 1,251.81 um to the north edge at          c14
+   Metal1 to TopMetal1     The strip from y = 1,251.81 um to the north edge at          c16
                            1,263.62 um holds no shape of the block
-   TopMetal2               Free to the chip over the whole outline, since the block     c14
+   TopMetal2               Free to the chip over the whole outline, since the block     c16
                            holds no TopMetal2 or TopVia2 shape (``make gds-layers``)
    TopMetal2               5 um between lines wider than 5 um that run side by side
                            for more than 50 um (TM2.bR)
@@ -518,15 +518,15 @@ REs, and the one-start run has one start candidate open. The standard
 cells and the SRAM macros are reported apart. The SRAM figures rest on the
 typical Liberty model of the macros alone and are estimates.
 
-.. table:: Power at the typical corner, make power-final, run c14
+.. table:: Power at the typical corner, make power-final, run c16
 
    ==========  ==============  ============  ============  ========  =================  =====
    Test        Standard cells  Of workload   Limit         Clock     SRAM macros        Run
                (mW)                                        (mW)      (mW, estimate)
    ==========  ==============  ============  ============  ========  =================  =====
-   workload    12.322          100%                        2.996     13.553             c14
-   idle        0.751           6.1%          15%, met      0.621     0.098              c14
-   onestart    7.881           64.0%         65%, met      2.107     12.002             c14
+   workload    12.220          100%                        2.947     13.553             c16
+   idle        0.719           5.9%          15%, met      0.589     0.098              c16
+   onestart    7.842           64.2%         65%, met      2.077     12.002             c16
    ==========  ==============  ============  ============  ========  =================  =====
 
 The limits are those of the specification, on the standard-cell power
@@ -534,12 +534,12 @@ alone. The clock column is the clock network (tree cells and clock gates),
 which is part of the standard-cell power. Further figures of the same
 report are given below.
 
-.. table:: Clock gating and trunk power, make power-final, run c14
+.. table:: Clock gating and trunk power, make power-final, run c16
 
    ======================================  =======================  =====
    Figure                                  Value                    Run
    ======================================  =======================  =====
-   Flops behind clock gates                4,318 of 4,337 (99.6%)   c14
-   Clock trunk above the gates, each run   0.477 mW                 c14
-   Idle operands that toggle               none in the three runs   c14
+   Flops behind clock gates                4,422 of 4,441 (99.6%)   c16
+   Clock trunk above the gates, each run   0.444 mW                 c16
+   Idle operands that toggle               none in the three runs   c16
    ======================================  =======================  =====
