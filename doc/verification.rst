@@ -187,21 +187,21 @@ The outputs are checked as listed below.
 4.3 Results
 -----------
 
-The results below are those of the final netlist of run c14 (commit e535f25),
+The results below are those of the final netlist of run c16 (commit 9a77f37),
 with the clock tree, hold buffers, antenna diodes and the scan_out port
 buffers. The placed netlist of
 an earlier commit failed the reset check because every chain ended on a
 flop without a reset and drove scan_out straight. The stitching now gates
 each scan_out with ``scan_mode``, as the RTL's tie does.
 
-.. table:: Gate-level results, final netlist of run c14
+.. table:: Gate-level results, final netlist of run c16
 
    ==============  ======  ==================================================================
    Target          Result  Finding
    ==============  ======  ==================================================================
-   scan-sim        PASS    Chain 0 of 543 flops and chains 1 to 7 of 542, all in order,
-                           1,182 shift cycles in 76 s
-   xcheck          PASS    169 checks of 14 control outputs known after reset, in 17 s
+   scan-sim        PASS    Chain 0 of 556 flops and chains 1 to 7 of 555, all in order,
+                           1,208 shift cycles in 28 s
+   xcheck          PASS    169 checks of 14 control outputs known after reset, in 8 s
    xcheck-rtl      PASS    The RTL ties scan_out low
    ==============  ======  ==================================================================
 
@@ -213,9 +213,10 @@ file with two neighbours swapped. The reset check on a copy of the RTL in
 which ``re_ready`` resets to X reported ``re_ready`` unknown in every check.
 
 Sign-off's own gate-level runs (check ``gatesim``) passed all twelve bench
-runs on the synthesized and the final netlist of run c14, the layout of
-release 1.1, each from four initial states, as for run c12 (commit
-1ce5abd), the layout of release 1.0.
+runs on the synthesized and the final netlist of run c16, the layout of
+release 1.2, each from four initial states, as for runs c12 and c14, the
+layouts of releases 1.0 and 1.1. The three further runs of section 3 do
+not take part.
 
 5. Coverage
 ===========
@@ -226,16 +227,19 @@ in its sign-off group. The sign-off bar is 90% for each. The figures below
 were measured before and after the framing run gained its long search, its
 short streamed subframes and its STOPs, on the RTL of run c12 (commit
 1ce5abd), which holds the shared bank sequencer, and on the RTL of run c13
-(commit ca3ce56), which holds the flag groups and the intake gates.
+(commit ca3ce56), which holds the flag groups and the intake gates. Run c16
+(commit 9a77f37, release 1.2) adds the repairs and counts the three further
+runs of section 3 as well. Without them, as at a release, lines and branches
+also read 99.4%.
 
 .. table:: Coverage of the RTL
 
-   ==========  ========================  ========================  ========================  ========================
-   Measure     Before                    After                     Run c12                   Run c13
-   ==========  ========================  ========================  ========================  ========================
-   Lines       98.7% (1,232 of 1,248)    99.4% (1,241 of 1,248)    99.4% (1,250 of 1,257)    99.4% (1,240 of 1,247)
-   Branches    98.6% (645 of 654)        99.4% (650 of 654)        99.4% (652 of 656)        99.4% (654 of 658)
-   ==========  ========================  ========================  ========================  ========================
+   ==========  ========================  ========================  ========================  ========================  ========================
+   Measure     Before                    After                     Run c12                   Run c13                   Run c16
+   ==========  ========================  ========================  ========================  ========================  ========================
+   Lines       98.7% (1,232 of 1,248)    99.4% (1,241 of 1,248)    99.4% (1,250 of 1,257)    99.4% (1,240 of 1,247)    99.4% (1,243 of 1,250)
+   Branches    98.6% (645 of 654)        99.4% (650 of 654)        99.4% (652 of 656)        99.4% (654 of 658)        99.4% (654 of 658)
+   ==========  ========================  ========================  ========================  ========================  ========================
 
 The branches that no run reaches are listed below.
 
@@ -275,7 +279,8 @@ holds bit 10 of the subframe count at 0.
 Run c12 (commit 1ce5abd) holds the shared bank sequencer and run c13
 (commit ca3ce56) the flag groups and the intake gates. Run c14 (commit
 e535f25, release 1.1) has the RTL of c13 and read the same coverage and
-the same mutant counts. The draw is made
+the same mutant counts. Run c16 (commit 9a77f37, release 1.2), with the
+repairs and the three further runs, caught 27 of 30 and 18 of 20. The draw is made
 anew from the changed RTL, so its mutants differ from run to run.
 
 The gate-window checks of section 6.1 do not take part in the draw. The

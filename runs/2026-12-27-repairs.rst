@@ -214,7 +214,34 @@ them out (commit 9a77f37).
 -------------------
 
 ``make signoff`` from a clean clone of 9a77f37 with HOME unset and
-``SIGNOFF_RECORD=1``.
+``SIGNOFF_RECORD=1`` gave SIGNOFF PASS, with 29 checks passed and frozen,
+rebuilt, levels, faults and record not applicable. Every own step passed,
+and the delivery passed 25 of 25 checks. The figures below come from its
+sign-off report and its own steps.
+
+.. table:: Release 1.1 against release 1.2
+
+   ================================  ==================  ==================
+   Figure                            c14 (e535f25)       c16 (9a77f37)
+   ================================  ==================  ==================
+   Setup, slow, func                 +0.593 ns           +0.461 ns
+   Hold, fast                        +0.099 ns           +0.099 ns
+   Synthesized cells                 44,184              44,241
+   Flops, power script               4,337               4,441
+   DRC (862 rules)                   0, 8,017 s          0, 4,241 s
+   IR drop, VSS                      0.158%              0.155%
+   Full load                         12.322 mW           12.220 mW
+   Idle                              6.1%                5.9%
+   One start                         64.0%               64.2%
+   Flops behind gates                99.6%               99.6%
+   Flow route, ECO, finish (s)       not recorded        2,506, 971, 165
+   Sign-off (s)                      8,017 at least      4,244
+   ================================  ==================  ==================
+
+The worst setup path runs from the subframe count to the start register
+of a screen entry. Full load fell by 0.10 mW and one start by 0.04 mW, so
+the one-start ratio rose from 64.0% to 64.2%, within its 65%. The 104
+register flops more are the DETECT staging registers.
 
 8. Not done and noticed
 =======================

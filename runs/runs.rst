@@ -68,6 +68,12 @@ the flow's design area (cells and macros).
    3      e535f25 1,867 x 1,244        route         n/r       n/r      n/r        n/a       0      1,255,390    2026-12-26-power-recovery
    3      e535f25 1,867 x 1,244        sign-off      +0.59     0        +0.099     n/a       0      1,255,842    2026-12-26-power-recovery
    3      e535f25 1,867 x 1,244        release       +0.59     0        +0.099     n/a       0      1,255,842    2026-12-26-power-recovery
+   3      74c67a6 1,867 x 1,244        global route  +0.13     0        +0.22 (b)  0         n/a    1,262,947    2026-12-27-repairs
+   3      74c67a6 1,867 x 1,244        route (g)     +0.58     0        +0.01      n/a       0      1,263,290    2026-12-27-repairs
+   3      ad4b757 1,867 x 1,244        global route  stopped   n/r      n/r        n/r       n/a    n/r          2026-12-27-repairs
+   3      9a77f37 1,867 x 1,244        global route  +0.28     0        +0.23 (b)  0         n/a    1,262,649    2026-12-27-repairs
+   3      9a77f37 1,867 x 1,244        route (g)     +0.46     0        +0.03      n/a       0      1,262,976    2026-12-27-repairs
+   3      9a77f37 1,867 x 1,244        sign-off      +0.46     0        +0.099     n/a       0      1,263,560    2026-12-27-repairs
    =====  ======= ===================  ============  ========  =======  =========  ========  =====  ===========  ===========================
 
 n/a: the stage has no such figure. n/r: not read from this run's reports.
@@ -94,6 +100,11 @@ the clock tree on the flow of 04571c3, and t2 is a clone of ca3ce56 run to
 the clock tree. (f)
 failed the electrical check on one buffer's load (run c13). The rows of
 e535f25 are run c14, release 1.1; its route is that of c13.
+
+(g) is the route before the ECO. The rows of 74c67a6 are trial t15, in
+the working build, stopped in the ECO. The row of ad4b757 is run c15,
+whose first global route stopped with GRT-0228. The rows of 9a77f37 are
+run c16.
 
 The BINS = 3 runs on the 1,851 x 1,234 um core were synthesized from the
 working tree of commit 40b7308 while the DETECT best-bin write of cdda4ec was
