@@ -216,7 +216,9 @@ them out (commit 9a77f37).
 ``make signoff`` from a clean clone of 9a77f37 with HOME unset and
 ``SIGNOFF_RECORD=1`` gave SIGNOFF PASS, with 29 checks passed and frozen,
 rebuilt, levels, faults and record not applicable. Every own step passed,
-and the delivery passed 25 of 25 checks. The figures below come from its
+and the delivery passed 25 of 25 checks. ``signoff run signoff/rcb.toml
+--release`` on its build gave SIGNOFF PASS with 30 checks, the record
+among them, and its DRC ran the kit's 590 release rules. The figures below come from its
 sign-off report and its own steps.
 
 .. table:: Release 1.1 against release 1.2
