@@ -43,6 +43,7 @@ lint:
 include tb/bench.mk
 include tb/gating.mk
 include tb/extra.mk
+include tb/reg_timing.mk
 include flow/flow.mk
 include power/power.mk
 -include tb/gatesim.mk

@@ -58,9 +58,13 @@ The register port is a four-phase handshake in ``reg_clk``. The processor
 raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` held. The
 block performs the access in the core domain and raises ``reg_ack`` with
 ``reg_rdata`` valid. The processor then drops ``reg_req``, and the block drops
-``reg_ack``. A new request is taken only after ``reg_ack`` has fallen and the
-core has seen the previous request withdrawn, about six ``reg_clk`` cycles.
-An access takes about 10 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``.
+``reg_ack``. At the rated clocks and any phase between them, ``reg_ack``
+rises at the fifth rising ``reg_clk`` edge after the edge that registers
+``reg_req`` high, 5 to 6 cycles after ``reg_req`` rises, by where in the cycle
+it rises. ``reg_ack`` falls at the edge after the one that registers
+``reg_req`` low. A request raised once ``reg_ack`` is low is taken with no
+further wait, so a processor that samples ``reg_ack`` and drives ``reg_req``
+at rising ``reg_clk`` edges completes an access every 10 cycles.
 
 The block registers every ``reg_`` input in ``reg_clk``. The request level
 crosses to ``clk`` through a two-flop synchronizer, and the held address and

@@ -514,7 +514,8 @@ groups and of the intake's RE value register below.
    Unit                                    Clock runs
    ======================================  ========================================
    Differential unit                       Input pass of subframes n >= 1
-   Screen                                  Update
+   Screen                                  Update, START, and the cycle in which a
+                                           stream starts (BEST_BIN)
    Phasor generators                       Update
    Lanes of slot j, bank half of slot j    Coherent pass while slot j is open
    Slot RE operand register of slot j      Coherent pass while slot j is open

@@ -376,8 +376,8 @@ e535f25), whose acknowledge synchronizer ``rst_n`` cleared at once, the
 reset_core run failed it when ``rst_n`` fell in the answer cycle of a transfer.
 
 The screen runs when a stream starts, to write ``BEST_BIN`` into the
-``DETECT`` record, as the register map requires. The gated-unit table gives
-only the update, so the check allows the end of a pass that owes a stream,
+``DETECT`` record, as the register map requires and the gated-unit table
+gives. The check allows for it only at the end of a pass that owes a stream,
 where the stream starts unless an earlier stream is held back. A stream
 started later, in ``PHASE`` 5, falls outside this window. The twelve runs of
 the gate-window build pass, but the detect_queue run, which holds streams back

@@ -41,7 +41,11 @@ in their own colours. `doc/images/rcb_clock_tree.png` shows its clock tree.
   power 65.5% of full load against 65%, missed.
 
 Commits after 9a77f37 change documents, run records, the sign-off record
-(`runs/signoff.csv`) and the layout pictures only.
+(`runs/signoff.csv`) and the layout pictures, and add the register timing
+measurement (`make reg-timing`); the RTL, flow and checks are those of
+9a77f37. Specification section 7 (the screen row of the gated-unit table)
+and interface section 2 (the register access figures) now state what the
+RTL does (`runs/2026-12-27-document-corrections.rst`).
 
 Release 1.2 repairs release 1.1 (`runs/2026-12-27-repairs.rst`). A STOP
 after the search has ended (a discard or a stream still running) no longer
@@ -132,6 +136,7 @@ Yosys, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit
 | `make bench-gating` | The twelve testbench runs on the RTL with the clock-gate window and closed-slot operand checks |
 | `make bench` | The twelve testbench runs under Verilator |
 | `make bench-extra` | The three further runs of the same testbench, listed under `[[extra_bench]]` in `signoff/rcb.toml` (sign-off takes twelve runs at most in `design.json`) |
+| `make reg-timing` | Register access timing at the rated clocks, from a random phase, for two processor styles (24 runs of 2,000 accesses), in `build/reg-timing/summary.txt`; a measurement, not a test |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` | The flow stages, into `build/rcb/` |
 | `make power` | The power script on the placed design |
